@@ -233,17 +233,42 @@ Clocks
 
 ``clk`` enters at the southwest corner, while most flops sit in the east logic between the tunnel
 banks and the transport column. Its insertion delay must stay within 350 ps and its skew within
-80 ps, counting the macros' clock pins, so a trunk runs from the corner to the east logic and
-local trees hang off it, one for each clock gate and for each group of free-running flops. The
-macros' clock pins hang on the register tree, because the tree builder would otherwise put them
-on a tree of their own that arrives far from the flops, and every macro input needs 50 ps of
-hold. Clock buffers are kept out of the rows beside the macros' pin edges, where the hold buffers
-go and where SRAM read current peaks. ``reg_clk`` drives only the register file and its side of
+80 ps, counting the macros' clock pins. ``reg_clk`` drives only the register file and its side of
 the crossings, about 350 flops near the south pins.
 
 The core has 17 clock gates: one for each pipeline stage's wide registers, enabled by that
 stage's valid bit, and one for the commit engine's word. In scan shift their test pins, tied to
-``test_mode``, hold them open.
+``test_mode``, hold them open. The placer puts all 17 together north of the register file, near
+(105, 45) um, because their enables come from the valid bits that run along the south rows.
+
+The tree is built in this order:
+
+1. The trunk runs from the clock pin east along the south rows, under the service logic, and
+   north to a hub buffer in the middle of the clock gates. It has a BUFx10 at the pin, so that the
+   chip's driver sees one small load, and a BUFx16f every 80 um or less. It is about 140 um long
+   and takes about 75 ps at SS.
+2. The hub drives every gate, a tap buffer in the middle of the 530 ungated flops, and the test
+   clock mux, so that every gate starts its own tree at the same time.
+3. The tree builder makes one tree for each gate, for the tap and for the register file behind
+   the test clock mux.
+4. Five gates of the service and tunnel levels clock a few registers on the far side of tunnel
+   bank 1 (the service label's stages run west of it). Their sink box is centred on the bank,
+   which pushes the tree's root off the bank and makes every branch detour round it, so the
+   minority side gets a branch buffer of its own, fed straight from the gate.
+5. The trees differ in depth and spread, so the gates, branches and tap whose latest register
+   arrives more than one and a half pad delays early get pad buffers in front, one at a time in
+   rounds until none is left. This takes the heads from 218 to 357 ps down to 306 to 340 ps at SS
+   on the placement estimate without raising the latest.
+6. Every SRAM clock pin gets a chain of BUFx12f from the clock cell whose arrival, plus whole
+   stages of at most 50 um, comes nearest the middle of the registers' arrival window. The tree
+   builder would otherwise put the SRAMs and the gates on a macro tree of their own and clock the
+   flops 80 ps later. A chain that misses by more than 10 ps is rebuilt with its measured delay
+   per stage.
+
+Clock cells are kept out of the strips beside the macros' pin edges, where the hold buffers go
+and where SRAM read current peaks, and are locked while the repair buffers are legalized. Only
+cells on ``clk`` may feed an SRAM chain, because cells of the register file's tree carry
+``reg_clk`` in functional mode.
 
 Verification
 ------------

@@ -46,11 +46,16 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   # The clock gates are part of the tree, and their flops are sinks.
   set arrivals {registers {} macros {}}
   foreach pin [all_registers -clock_pins] {
-    if {"clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
-      continue
-    }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+    # Every SRAM belongs to the core, so one reached by another clock is a
+    # fault of the tree.
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      if {$kind eq "macros"} {
+        puts "UNCLOCKED [get_full_name $pin] is not on clk"
+      }
+      continue
+    }
     set time [get_property $pin arrival_max_rise]
     if {![string is double -strict $time] || abs($time) > 1e6} {
       puts "UNCLOCKED [get_full_name $pin]"
