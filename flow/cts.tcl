@@ -404,10 +404,30 @@ proc register_arrivals {} {
 }
 
 # Each candidate source is {net x y arrival} at the output of a clock cell.
-# Only cells on clk alone qualify, not those of the register file's tree.
+# Only buffers ahead of every clock gate qualify, since the SRAMs and the
+# test clock mux must never be gated, and only those on clk, not those of
+# the register file's tree.
+proc ungated_buffers {} {
+  set cells {}
+  set pending [list [[ord::get_db_block] findNet clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni $cells &&
+          [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend cells $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
 proc chain_sources {} {
   set sources {}
-  foreach inst [clock_cells] {
+  foreach inst [ungated_buffers] {
     foreach iterm [$inst getITerms] {
       set pin [$inst getName]/[[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal] && [lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}] eq "clk"} {
@@ -481,7 +501,7 @@ proc add_chain {iterm sources target stage_delay} {
     error "no clock net can reach [[$iterm getInst] getName] in time"
   }
   lassign $best error net x y stages arrival
-  set name clk_sram_[regsub -all {\W+} [[$iterm getInst] getName] _]
+  set name clk_chain_[regsub -all {\W+} [[$iterm getInst] getName] _]
   lassign [build_chain $name $net $stages $pin_x $pin_y $x $y] last cells
   $iterm connect $last
   return [list $iterm $stages $arrival $cells]
@@ -517,6 +537,54 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set chains $rebuilt
 }
+
+# Test clock mux
+#
+# In scan shift the register file runs on clk through the test clock mux,
+# and its flops share chains with the core's. Its tree starts behind the
+# mux, so the mux's clk input gets a chain like an SRAM, aimed so that with
+# test_mode high the register file's flops arrive in the middle of the
+# core's window.
+set mux_pins [lmap iterm $hub_loads {
+  expr {$iterm in $ungated || [string match ICG* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+}]
+if {[llength $mux_pins] != 1} {
+  error "the hub should feed one test clock mux pin, not [llength $mux_pins]"
+}
+set mux_pin [lindex $mux_pins 0]
+set mux_name "[[$mux_pin getInst] getName]/[[$mux_pin getMTerm] getName]"
+set register_file [lmap pin [all_registers -clock_pins] {
+  expr {"reg_clk" in [lmap clock [get_property $pin clocks] {get_full_name $clock}] ? $pin : [continue]}
+}]
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set behind [expr {[mean_arrival $register_file] - [pin_arrival $mux_name]}]
+puts [format "register file: %d flops, %.1f ps behind the mux" [llength $register_file] $behind]
+$mux_pin disconnect
+set chain [add_chain $mux_pin $sources [expr {$target - $behind}] $stage_delay]
+for {set round 0} {$round < 3} {incr round} {
+  clear_strips
+  detailed_placement
+  estimate_parasitics -placement
+  lassign $chain iterm stages arrival cells
+  set mean [mean_arrival $register_file]
+  set per_stage [expr {([pin_arrival $mux_name] - $arrival) / $stages}]
+  puts [format "test clock mux: %2d stages from %.1f ps, register file at %.1f ps on average" $stages $arrival $mean]
+  if {abs($mean - $target) > 10.0} {
+    remove_chain $iterm $cells
+    set chain [add_chain $mux_pin $sources [expr {$target - $behind}] $per_stage]
+  }
+}
+set_case_analysis 0 [get_ports test_mode]
 
 clear_strips
 detailed_placement

@@ -62,6 +62,20 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       continue
     }
     dict lappend arrivals $kind [list $time [get_full_name $pin]]
+
+    # An SRAM writes and reads in cycles where a pipeline stage's gate is
+    # closed, so no gate may stand between it and the clock pin.
+    if {$kind eq "macros"} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          puts "GATED [get_full_name $pin] behind [$driver getName]"
+          break
+        }
+        set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      }
+    }
   }
   foreach {label groups} {registers {registers} all {registers macros}} {
     set times {}
@@ -109,6 +123,9 @@ foreach corner $corners {
   foreach line [split $output \n] {
     if {[string match "PARASITICS *" $line]} {
       set parasitics($corner) [lrange $line 2 end]
+    }
+    if {[string match "GATED *" $line]} {
+      report $corner 0 "SRAM clock behind a clock gate: [lrange $line 1 end]"
     }
     if {[string match "UNCLOCKED *" $line]} {
       report $corner 0 "clock pin without an arrival: [lrange $line 1 end]"
