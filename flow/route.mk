@@ -1,0 +1,136 @@
+# Clock tree, routing, final database and hand-off views of nhr
+
+THREADS ?= 8
+PYTHON_EXE ?= python3
+
+CTS_DIR := build/nhr/cts
+ROUTE_DIR := build/nhr/route
+FINAL_DIR := build/nhr/final
+VIEWS_DIR := build/nhr/views
+
+CTS_INPUTS := build/nhr/place/nhr_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
+ROUTE_INPUTS := $(CTS_DIR)/nhr_cts.odb constraints/func.sdc flow/common.tcl flow/route.tcl
+FINAL_INPUTS := $(ROUTE_DIR)/nhr_route.odb flow/finish.tcl flow/stream_gds.py
+
+MODES := func shift bist
+ROUTE_TIMING := $(foreach mode,$(MODES),$(ROUTE_DIR)/timing_$(mode)_SS.rpt $(ROUTE_DIR)/timing_$(mode)_FF.rpt)
+VIEW_CORNERS := SS TT FF
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_2048x39 fakeram7_256x256 fakeram_256x64,$(ASAP7)/lef/$(macro).lef)
+STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: cts route route-step final views
+cts: $(CTS_DIR)/nhr_cts.odb
+route: $(ROUTE_DIR)/nhr_route.spef $(ROUTE_TIMING)
+final: $(FINAL_DIR)/nhr_final.gds $(FINAL_DIR)/nhr_final.png
+views: $(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v $(VIEWS_DIR)/nhr.spef $(VIEWS_DIR)/nhr.gds \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nhr_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
+
+# As in the placement stages, a stage depends on a checksum of its inputs,
+# so that only a change of content reruns it.
+$(CTS_DIR)/inputs.md5: $(CTS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(CTS_INPUTS) | cmp -s - $@ || md5sum $(CTS_INPUTS) > $@
+
+$(ROUTE_DIR)/inputs.md5: $(ROUTE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ROUTE_INPUTS) | cmp -s - $@ || md5sum $(ROUTE_INPUTS) > $@
+
+$(FINAL_DIR)/inputs.md5: $(FINAL_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(FINAL_INPUTS) | cmp -s - $@ || md5sum $(FINAL_INPUTS) > $@
+
+$(CTS_DIR)/nhr_cts.odb: $(CTS_DIR)/inputs.md5
+	rm -f $@
+	THREADS=$(THREADS) openroad -exit -no_init -log $(CTS_DIR)/cts.log flow/cts.tcl || { rm -f $@; exit 1; }
+	@test -f $@
+
+# Routing steps
+# Each step saves its database and can be run again alone from the one
+# before it with 'make route-step STEP=NAME' (global, detail, fill, extract).
+define route_step
+	ROUTE_STEP=$(1) $(OPENROAD) -log $(ROUTE_DIR)/$(1).log flow/route.tcl
+endef
+
+$(ROUTE_DIR)/nhr_global_route.odb: $(ROUTE_DIR)/inputs.md5
+	rm -f $@
+	$(call route_step,global) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_detailed_route.odb: $(ROUTE_DIR)/nhr_global_route.odb
+	rm -f $@
+	$(call route_step,detail) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_route.odb: $(ROUTE_DIR)/nhr_detailed_route.odb
+	rm -f $@
+	$(call route_step,fill) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_route.spef: $(ROUTE_DIR)/nhr_route.odb
+	rm -f $@
+	$(call route_step,extract) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/timing_%.rpt: $(ROUTE_DIR)/nhr_route.spef constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+	ROUTE_STEP=timing ROUTE_MODE=$(word 1,$(subst _, ,$*)) ROUTE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(ROUTE_DIR)/timing_$*.log flow/route.tcl
+	@head -1 $@
+
+route-step:
+	$(call route_step,$(STEP))
+
+# Final database, DEF, picture and GDS
+# The fakeram macros ship no layout, so their cells stay empty in the GDS
+# and sign-off reads them as black boxes by their LEF.
+$(FINAL_DIR)/nhr_final.odb: $(FINAL_DIR)/inputs.md5
+	rm -f $@
+	$(OPENROAD) -log $(FINAL_DIR)/finish.log flow/finish.tcl || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(FINAL_DIR)/nhr_final.png: $(FINAL_DIR)/nhr_final.odb
+
+$(FINAL_DIR)/nhr_final.gds: $(FINAL_DIR)/nhr_final.odb
+	rm -f $@
+	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DIR)/nhr_final.def --top nhr \
+	  --tech $(ASAP7)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --black-box 'fakeram.*' --out $@ > $(FINAL_DIR)/stream.log || { rm -f $@; cat $(FINAL_DIR)/stream.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/stream.log
+
+# Hand-off views
+# The timing models are written from a copy of the functional SDC without
+# its port driver, because write_timing_model would count that driver into
+# every arc from the clock port.
+$(VIEWS_DIR)/views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/nhr_%.lib: $(FINAL_DIR)/nhr_final.odb $(ROUTE_DIR)/nhr_route.spef $(VIEWS_DIR)/views.sdc flow/views.tcl
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/liberty_$*.log flow/views.tcl
+	@test -f $@
+
+$(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v &: $(FINAL_DIR)/nhr_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=abstract $(OPENROAD) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+	@test -f $(VIEWS_DIR)/nhr.lef && test -f $(VIEWS_DIR)/nhr.v
+
+$(VIEWS_DIR)/nhr.spef: $(ROUTE_DIR)/nhr_route.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/nhr.gds: $(FINAL_DIR)/nhr_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,181 @@
+# Routing of nhr, one step a session (ROUTE_STEP), each from the last one's database
+
+source flow/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set step $::env(ROUTE_STEP)
+set out_dir build/nhr/route
+file mkdir $out_dir
+
+proc load_corners {corners} {
+  global liberty macro_liberty
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $liberty($corner) $macro_liberty] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc slack_line {} {
+  return [format "setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
+            [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+            [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+}
+
+proc note {file text} {
+  puts $text
+  set channel [open $file a]
+  puts $channel $text
+  close $channel
+}
+
+switch $step {
+  global {
+    # Setup is repaired at SS and hold at FF, on the global route's wires.
+    load_corners {SS FF}
+    read_db build/nhr/cts/nhr_cts.odb
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use
+    set report $out_dir/global_route.rpt
+    file delete $report
+
+    # Signals on M2 to M7 and clocks on M4 to M7, because M1 holds the cells'
+    # pins and rails and M8 and M9 carry the power grid.
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+
+    # The router takes its clock nets from the SDC, so that is read first.
+    # It is read again on the routed estimate, because its port budgets
+    # count from the clock arrivals at the registers.
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_sdc constraints/func.sdc
+
+    # Without -allow_congestion the router stops on any overflow that it
+    # cannot clear, so a saved global route has none.
+    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt -verbose} message]} {
+      write_db $out_dir/nhr_global_route_failed.odb
+      error $message
+    }
+    estimate_parasitics -global_routing
+    read_sdc constraints/func.sdc
+    note $report "global route: [slack_line]"
+
+    # Repair
+    # test_mode is held by case analysis in every mode, and repair_design
+    # leaves a constant net alone, so its fanout to the clock gates broke
+    # the slew limit. It is repaired with the case analysis lifted, and the
+    # SDC read again for timing repair.
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    read_sdc constraints/func.sdc
+
+    # The hold margin covers the step from this estimate to the extracted
+    # wires.
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+    check_placement -verbose
+    global_connect
+
+    estimate_parasitics -global_routing
+    note $report "after repair: [slack_line]"
+    tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -quiet -append -file $report {report_checks -path_delay max -group_path_count 3 -digits 1}
+    tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 3 -digits 1}
+    write_db $out_dir/nhr_global_route.odb
+
+    # Detailed routing starts only with setup nearly met, since the router
+    # takes most of the run and can recover no slack.
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$setup < -30.0} {
+      file rename -force $out_dir/nhr_global_route.odb $out_dir/nhr_global_route_slow.odb
+      error [format "setup %.1f ps at global route, worse than -30 ps" $setup]
+    }
+  }
+
+  detail {
+    read_db $out_dir/nhr_global_route.odb
+    set report $out_dir/detailed_route.rpt
+    file delete $report
+
+    # Antennas
+    # The ASAP7 technology LEF has no antenna rules and the platform has no
+    # diode cell, so the check finds nothing to repair. It runs on the guides
+    # and on the wires, so that a rule added later stops the flow.
+    set violations [check_antennas -report_file $out_dir/antenna_global_route.rpt]
+    note $report "antenna violations at global route: $violations"
+    if {$violations} {
+      error "$violations antenna violations, and the platform has no diode cell"
+    }
+
+    detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+    set violations [check_antennas -report_file $out_dir/antenna.rpt]
+    note $report "antenna violations after detailed route: $violations"
+    set markers 0
+    if {[file exists $out_dir/route_drc.rpt]} {
+      set channel [open $out_dir/route_drc.rpt]
+      set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+      close $channel
+    }
+    note $report "router violations: $markers"
+    write_db $out_dir/nhr_detailed_route.odb
+    if {$violations} {
+      error "$violations antenna violations after detailed route"
+    }
+  }
+
+  fill {
+    # Plain fill only, since decap cells placed among routed wires can break
+    # their spacing.
+    read_db $out_dir/nhr_detailed_route.odb
+    set fillers {}
+    foreach vt $vt_flavours {
+      lappend fillers FILLER_ASAP7_75t_$vt_suffix($vt) FILLERxp5_ASAP7_75t_$vt_suffix($vt)
+    }
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+    write_db $out_dir/nhr_route.odb
+  }
+
+  extract {
+    # The platform has one set of extraction rules, so one SPEF serves every
+    # corner.
+    read_db $out_dir/nhr_route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/nhr_route.spef
+  }
+
+  timing {
+    # One corner and one mode a session, as sign-off times them
+    set corner $::env(ROUTE_CORNER)
+    set mode $::env(ROUTE_MODE)
+    foreach lib [concat $liberty($corner) $macro_liberty] {
+      read_liberty $lib
+    }
+    read_db $out_dir/nhr_route.odb
+    read_spef $out_dir/nhr_route.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+
+    set report $out_dir/timing_${mode}_$corner.rpt
+    file delete $report
+    note $report "routed, $mode at $corner: [slack_line]"
+    tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -quiet -append -file $report {report_checks -path_delay max -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+    tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+  }
+
+  default {
+    error "unknown ROUTE_STEP $step"
+  }
+}
