@@ -6,12 +6,14 @@
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/nhr.toml
 
-.PHONY: all ci test bench early check-floorplan clean
+.PHONY: all ci test bench early check-floorplan signoff clean
 
-all: place
+all: final
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
+include flow/checks.mk
 include model/model.mk
 
 # RTL checks that CI runs on every landing
@@ -31,6 +33,19 @@ check-floorplan: place
 ci: bench place early check-floorplan
 
 test: ci
+
+# Whole sign-off from a clean checkout: build to GDS and the hand-off views,
+# run every sign-off group, then the own checks. The own checks run even when
+# the sign-off run fails, and the target fails if anything did.
+signoff:
+	$(MAKE) final views
+	@status=0; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/nhr || { status=1; failed="signoff"; }; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: all passed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/nhr build/signoff build/model

@@ -72,6 +72,10 @@ run_item utilization {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fill of a routed database is left out
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]

@@ -1,0 +1,38 @@
+# Project checks of the final nhr database
+#
+# check-clock-drop reads the IR results of a sign-off run of the same
+# database, so it follows the sign-off run.
+
+FINAL_ODB ?= build/nhr/final/nhr_final.odb
+FINAL_SPEF ?= build/nhr/route/nhr_route.spef
+SIGNOFF_RUN ?= build/signoff/nhr
+PYTHON_EXE ?= python3
+
+# The netlist is written from the final database unless one is named here.
+SCAN_NETLIST ?=
+
+CHECKS := check-scan-shift check-slvt check-clock-tree check-clock-drop check-final-floorplan
+
+.PHONY: checks $(CHECKS)
+
+checks: $(CHECKS)
+
+check-scan-shift: final
+	scripts/scan_shift.sh $(if $(SCAN_NETLIST),-n $(SCAN_NETLIST)) -o build/scan_shift $(FINAL_ODB)
+
+check-slvt: final
+	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/slvt_share.tcl
+
+# ASAP7 has one set of extraction rules, so the routed SPEF serves every corner.
+check-clock-tree: final route
+	ODB=$(FINAL_ODB) SPEF_SS=$(FINAL_SPEF) SPEF_TT=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF) \
+	  openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
+
+check-clock-drop: final
+	$(PYTHON_EXE) scripts/clock_drop.py --odb $(FINAL_ODB) --run $(SIGNOFF_RUN)
+
+# Floorplan, macro, pin and scan targets again on the final database, with
+# the chains as placement stitched them
+check-final-floorplan: final
+	PLACE_ODB=$(FINAL_ODB) SCAN_CHAINS=build/nhr/place/scan_chains.txt \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
