@@ -53,7 +53,8 @@ $(CTS_DIR)/nhr_cts.odb: $(CTS_DIR)/inputs.md5
 
 # Routing steps
 # Each step saves its database and can be run again alone from the one
-# before it with 'make route-step STEP=NAME' (global, detail, fill, extract).
+# before it with 'make route-step STEP=NAME': global, detail,
+# detail_extract, hold_func, hold_shift, fill or extract.
 define route_step
 	ROUTE_STEP=$(1) $(OPENROAD) -log $(ROUTE_DIR)/$(1).log flow/route.tcl
 endef
@@ -68,7 +69,22 @@ $(ROUTE_DIR)/nhr_detailed_route.odb: $(ROUTE_DIR)/nhr_global_route.odb
 	$(call route_step,detail) || { rm -f $@; exit 1; }
 	@test -f $@
 
-$(ROUTE_DIR)/nhr_route.odb: $(ROUTE_DIR)/nhr_detailed_route.odb
+$(ROUTE_DIR)/nhr_detailed_route.spef: $(ROUTE_DIR)/nhr_detailed_route.odb
+	rm -f $@
+	$(call route_step,detail_extract) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_hold_func.odb: $(ROUTE_DIR)/nhr_detailed_route.spef constraints/func.sdc
+	rm -f $@
+	$(call route_step,hold_func) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_hold.odb: $(ROUTE_DIR)/nhr_hold_func.odb constraints/shift.sdc
+	rm -f $@
+	$(call route_step,hold_shift) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_route.odb: $(ROUTE_DIR)/nhr_hold.odb
 	rm -f $@
 	$(call route_step,fill) || { rm -f $@; exit 1; }
 	@test -f $@

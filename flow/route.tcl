@@ -31,6 +31,78 @@ proc note {file text} {
   close $channel
 }
 
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+
+proc extract {database spef} {
+  global platform_dir
+  read_db $database
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Hold repair on extracted wires, in one mode. The cells that the repair
+# adds, resizes or the legalizer moves lose the wires of their nets, which
+# the incremental global route then routes again.
+proc repair_routed_hold {mode database spef report} {
+  global platform_dir dont_use out_dir
+  load_corners {SS FF}
+  read_db $database
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  note $report "extracted, $mode: [slack_line]"
+
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+
+  # The routed wires also broke the slew limit on one wide net.
+  repair_design
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  detailed_placement
+
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_hold_$mode.rpt
+  check_placement -verbose
+  global_connect
+  note $report "$mode hold repair: [dict size $nets] nets to route again, [slack_line] before routing"
+}
+
 switch $step {
   global {
     # Setup is repaired at SS and hold at FF, on the global route's wires.
@@ -117,23 +189,44 @@ switch $step {
 
     set violations [check_antennas -report_file $out_dir/antenna.rpt]
     note $report "antenna violations after detailed route: $violations"
-    set markers 0
-    if {[file exists $out_dir/route_drc.rpt]} {
-      set channel [open $out_dir/route_drc.rpt]
-      set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-      close $channel
-    }
-    note $report "router violations: $markers"
+    note $report "router violations: [count_markers $out_dir/route_drc.rpt]"
     write_db $out_dir/nhr_detailed_route.odb
     if {$violations} {
       error "$violations antenna violations after detailed route"
     }
   }
 
+  detail_extract {
+    extract $out_dir/nhr_detailed_route.odb $out_dir/nhr_detailed_route.spef
+  }
+
+  hold_func {
+    # Hold on the extracted wires
+    # The global route's estimate left a few paths short of hold once the
+    # wires were extracted, and scan shift was not repaired at all, because
+    # its links from core flops into the register file cross clocks in the
+    # functional mode. Each mode is repaired in a session of its own, and
+    # the changed nets are routed once after both.
+    set report $out_dir/hold_repair.rpt
+    file delete $report
+    repair_routed_hold func $out_dir/nhr_detailed_route.odb $out_dir/nhr_detailed_route.spef $report
+    write_db $out_dir/nhr_hold_func.odb
+  }
+
+  hold_shift {
+    set report $out_dir/hold_repair.rpt
+    repair_routed_hold shift $out_dir/nhr_hold_func.odb $out_dir/nhr_detailed_route.spef $report
+    detailed_route -output_drc $out_dir/route_drc_hold.rpt -droute_end_iter 64 -verbose 1
+    set violations [check_antennas -report_file $out_dir/antenna_hold.rpt]
+    note $report "antenna violations after routing again: $violations"
+    note $report "router violations after routing again: [count_markers $out_dir/route_drc_hold.rpt]"
+    write_db $out_dir/nhr_hold.odb
+  }
+
   fill {
     # Plain fill only, since decap cells placed among routed wires can break
     # their spacing.
-    read_db $out_dir/nhr_detailed_route.odb
+    read_db $out_dir/nhr_hold.odb
     set fillers {}
     foreach vt $vt_flavours {
       lappend fillers FILLER_ASAP7_75t_$vt_suffix($vt) FILLERxp5_ASAP7_75t_$vt_suffix($vt)
@@ -147,10 +240,7 @@ switch $step {
   extract {
     # The platform has one set of extraction rules, so one SPEF serves every
     # corner.
-    read_db $out_dir/nhr_route.odb
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/nhr_route.spef
+    extract $out_dir/nhr_route.odb $out_dir/nhr_route.spef
   }
 
   timing {
