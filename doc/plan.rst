@@ -218,11 +218,15 @@ Power grid
 
 Bumps sit over the block on a 50 um pitch, centres at (25 + 50i, 25 + 50j) um from the block
 origin, VDD where i + j is even and VSS where it is odd. M9 (vertical) and M8 (horizontal) carry
-power only, as 1.6 um VDD and VSS strap pairs at a 12.5 um pitch, with one pair centred under
-every bump row and column. M7 (0.544 um at 10.8 um), M6 and M5 (5.4 um) carry the current down,
-M5 crosses every macro to reach its M4 supply pins, and M1 and M2 rails feed the rows. The vias
-between M6 and M7 and between M8 and M9 use a wider cut pitch, since the default arrays break
-the via spacing and wide-metal rules.
+power only, as 2.0 um VDD and VSS strap pairs (the widest the layers allow) at a 12.5 um pitch,
+with one pair centred under every bump row and column. M7 (0.544 um at 5.4 um), M6 and M5
+(2.7 um) carry the current down, M5 crosses every macro to reach its M4 supply pins, and M1 and
+M2 rails feed the rows. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch,
+since the default arrays break the via spacing and wide-metal rules.
+
+The first routed database had the local straps at twice these pitches and 1.6 um top straps,
+and dropped 16 mV even under a bump, so most of the drop was in the straps below M8. Its global
+route used only 11% of the tracks on M2 to M7, which left room to halve the local pitches.
 
 The static drop limit is 21 mV a rail at 1.25 times the virus power, so 16.8 mV (2.4%) at the
 virus power that sign-off simulates, and 14 mV at every clock buffer and clock gate, so 11.2 mV
@@ -251,10 +255,11 @@ The tree is built in this order:
    clock mux, so that every gate starts its own tree at the same time.
 3. The tree builder makes one tree for each gate, for the tap and for the register file behind
    the test clock mux.
-4. Five gates of the service and tunnel levels clock a few registers on the far side of tunnel
+4. Five gates of the service and tunnel levels clock registers on more than one side of tunnel
    bank 1 (the service label's stages run west of it). Their sink box is centred on the bank,
-   which pushes the tree's root off the bank and makes every branch detour round it, so the
-   minority side gets a branch buffer of its own, fed straight from the gate.
+   which pushes the tree's root off the bank and makes every branch detour round it. The sinks
+   are grouped by the side of the bank they lie on, and every group but the largest gets a
+   branch buffer of its own, fed straight from the gate.
 5. The trees differ in depth and spread, so the gates, branches and tap whose latest register
    arrives more than one and a half pad delays early get pad buffers in front, one at a time in
    rounds until none is left. This takes the heads from 218 to 357 ps down to 306 to 340 ps at SS

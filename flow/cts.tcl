@@ -145,9 +145,9 @@ place_at $tap [expr {[tcl::mathop::+ {*}$tap_xs] / [llength $tap_xs]}] [expr {[t
 # The tree builder centres a gated tree on the box around its sinks. Where
 # that centre falls on an SRAM, as for the tunnel gates, whose service-label
 # stages sit west of the tunnel banks, the root is pushed off the bank and
-# every branch detours round it. The sinks on the minority side of the bank
-# then get a branch buffer of their own, so that the gate's tree is centred
-# on the rest.
+# every branch detours round it. The sinks on each side of the bank but the
+# busiest then get a branch buffer of their own, so that every tree is
+# centred clear of the bank.
 set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set branch_master [[ord::get_db] findMaster [lindex $tree_buffers 1]]
 set branches {}
@@ -170,35 +170,47 @@ foreach gate $gates {
   if {$bank eq ""} {
     continue
   }
+  # Sinks are grouped by the side of the bank they lie on. The largest
+  # group stays on the gate and each other group gets a branch.
   set box [$bank getBBox]
-  set east [llength [lmap x $xs {expr {$x > $middle_x ? $x : [continue]}}]]
-  if {2 * $east > [llength $xs]} {
-    set edge [microns [$box xMax]]
-    set minority [lmap iterm $sinks x $xs {expr {$x < $edge ? $iterm : [continue]}}]
-  } else {
-    set edge [microns [$box xMin]]
-    set minority [lmap iterm $sinks x $xs {expr {$x > $edge ? $iterm : [continue]}}]
+  set groups [dict create]
+  foreach iterm $sinks x $xs y $ys {
+    if {$x >= [microns [$box xMax]]} {
+      dict lappend groups east $iterm
+    } elseif {$x <= [microns [$box xMin]]} {
+      dict lappend groups west $iterm
+    } elseif {$y <= [microns [$box yMin]]} {
+      dict lappend groups south $iterm
+    } else {
+      dict lappend groups north $iterm
+    }
   }
-  set name clk_branch_[regsub -all {\W+} [$gate getName] _]
-  set branch [odb::dbInst_create $block $branch_master ${name}_buffer]
-  set branch_net [odb::dbNet_create $block ${name}_net]
-  $branch_net setSigType CLOCK
-  [$branch findITerm A] connect $gated_net
-  [$branch findITerm Y] connect $branch_net
-  set branch_xs {}
-  set branch_ys {}
-  foreach iterm $minority {
-    lassign [centre [$iterm getInst]] x y
-    lappend branch_xs $x
-    lappend branch_ys $y
-    $iterm disconnect
-    $iterm connect $branch_net
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {side members} $groups {llength $members}]] 0]
+  dict for {side members} $groups {
+    if {$side eq $largest} {
+      continue
+    }
+    set name clk_branch_${side}_[regsub -all {\W+} [$gate getName] _]
+    set branch [odb::dbInst_create $block $branch_master ${name}_buffer]
+    set branch_net [odb::dbNet_create $block ${name}_net]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $gated_net
+    [$branch findITerm Y] connect $branch_net
+    set branch_xs {}
+    set branch_ys {}
+    foreach iterm $members {
+      lassign [centre [$iterm getInst]] x y
+      lappend branch_xs $x
+      lappend branch_ys $y
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    place_at $branch [expr {[tcl::mathop::+ {*}$branch_xs] / [llength $branch_xs]}] \
+      [expr {[tcl::mathop::+ {*}$branch_ys] / [llength $branch_ys]}]
+    lappend branches $branch
+    lappend branch_gated_nets $gated_net
+    puts "[$gate getName]: [llength $members] of [llength $sinks] sinks on a branch $side of [$bank getName]"
   }
-  place_at $branch [expr {[tcl::mathop::+ {*}$branch_xs] / [llength $branch_xs]}] \
-    [expr {[tcl::mathop::+ {*}$branch_ys] / [llength $branch_ys]}]
-  lappend branches $branch
-  lappend branch_gated_nets $gated_net
-  puts "[$gate getName]: [llength $minority] of [llength $sinks] sinks on a branch beside [$bank getName]"
 }
 
 detailed_placement

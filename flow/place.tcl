@@ -255,6 +255,11 @@ global_connect
 estimate_parasitics -placement
 buffer_ports
 set_max_fanout 32 [current_design]
+
+# The scan flops are kept out of mapping, but repair may size them up. A
+# single SDFHx1 drives the BIST select into every SRAM input mux, and its
+# buffer tree missed setup by 7.5 ps on the first routed database.
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 repair_design
 repair_timing -setup -setup_margin 20
 

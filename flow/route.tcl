@@ -49,6 +49,34 @@ proc extract {database spef} {
   write_spef $spef
 }
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# scan shift the flops behind the clock gates would go untimed. The case
+# analysis on test_mode is moved to its other loads, past the port buffers,
+# and the gates' SE pins are left free.
+proc free_gate_enables {} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm test_mode] getNet]]
+  set loads {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![string match ICG* $master] || [[$iterm getMTerm] getName] ne "SE"} {
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 $loads
+}
+
 # Hold repair on extracted wires, in one mode. The cells that the repair
 # adds, resizes or the legalizer moves lose the wires of their nets, which
 # the incremental global route then routes again.
@@ -63,6 +91,9 @@ proc repair_routed_hold {mode database spef report} {
   set_dont_use $dont_use
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
+  if {$mode eq "shift"} {
+    free_gate_enables
+  }
   note $report "extracted, $mode: [slack_line]"
 
   set block [ord::get_db_block]
@@ -254,6 +285,9 @@ switch $step {
     read_spef $out_dir/nhr_route.spef
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
+    if {$mode eq "shift"} {
+      free_gate_enables
+    }
 
     set report $out_dir/timing_${mode}_$corner.rpt
     file delete $report

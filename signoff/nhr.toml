@@ -50,7 +50,7 @@ reason = "asserted asynchronously, each into the two-flop reset synchronizer of 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "reg_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift, where both resets are held high"
 
@@ -67,32 +67,38 @@ reason = "the BIST state register holds only the five codes of its type after re
 
 [power]
 workload = "test=workload"
-# Each bank's access power times its access rate in the workload. The
-# transport and adjacency banks share one macro, so every fakeram_256x64
-# takes the adjacency bank's 1.5 mW, which overstates the four transport
-# banks by 3 mW in all.
-macro_mw = { fakeram7_2048x39 = 2.5, fakeram7_256x256 = 4.0, fakeram_256x64 = 1.5 }
+# Each bank's power is its access power times its access rate in the
+# workload: 2.5 mW for a service bank, 4.0 mW for a tunnel bank, 1.5 mW for
+# an adjacency bank and 0.75 mW for a transport bank. The fakeram Liberty
+# views already charge 2.84 mW per instance at this workload whatever the
+# macro (a constant internal power on the clock pin; 2.98 to 3.12 mW for
+# the tunnel banks with their wide outputs), so each entry is the
+# difference. The transport and adjacency banks share one macro and take
+# the adjacency bank's figure, which overstates the four transport banks by
+# 3 mW in all.
+macro_mw = { fakeram7_2048x39 = -0.34, fakeram7_256x256 = 1.0, fakeram_256x64 = -1.34 }
 # Bumps sit on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from
 # the block origin, VDD where i + j is even. Each bump feeds the M9 strap of
-# its own net that runs through its footprint, 0.8 um east of its centre for
-# VDD and 2.4 um west for VSS, at three points 6 um apart.
+# its own net that runs through its footprint, on the strap's centre line,
+# 1.8 um west of the bump centre for VDD and 1.8 um east for VSS, at three
+# points 6 um apart.
 sources.VDD = [
-  ["M9", 25.8, 19.0], ["M9", 25.8, 25.0], ["M9", 25.8, 31.0],
-  ["M9", 25.8, 119.0], ["M9", 25.8, 125.0], ["M9", 25.8, 131.0],
-  ["M9", 75.8, 69.0], ["M9", 75.8, 75.0], ["M9", 75.8, 81.0],
-  ["M9", 75.8, 169.0], ["M9", 75.8, 175.0], ["M9", 75.8, 181.0],
-  ["M9", 125.8, 19.0], ["M9", 125.8, 25.0], ["M9", 125.8, 31.0],
-  ["M9", 125.8, 119.0], ["M9", 125.8, 125.0], ["M9", 125.8, 131.0],
-  ["M9", 175.8, 69.0], ["M9", 175.8, 75.0], ["M9", 175.8, 81.0],
-  ["M9", 175.8, 169.0], ["M9", 175.8, 175.0], ["M9", 175.8, 181.0],
+  ["M9", 23.2, 19.0], ["M9", 23.2, 25.0], ["M9", 23.2, 31.0],
+  ["M9", 23.2, 119.0], ["M9", 23.2, 125.0], ["M9", 23.2, 131.0],
+  ["M9", 73.2, 69.0], ["M9", 73.2, 75.0], ["M9", 73.2, 81.0],
+  ["M9", 73.2, 169.0], ["M9", 73.2, 175.0], ["M9", 73.2, 181.0],
+  ["M9", 123.2, 19.0], ["M9", 123.2, 25.0], ["M9", 123.2, 31.0],
+  ["M9", 123.2, 119.0], ["M9", 123.2, 125.0], ["M9", 123.2, 131.0],
+  ["M9", 173.2, 69.0], ["M9", 173.2, 75.0], ["M9", 173.2, 81.0],
+  ["M9", 173.2, 169.0], ["M9", 173.2, 175.0], ["M9", 173.2, 181.0],
 ]
 sources.VSS = [
-  ["M9", 22.6, 69.0], ["M9", 22.6, 75.0], ["M9", 22.6, 81.0],
-  ["M9", 22.6, 169.0], ["M9", 22.6, 175.0], ["M9", 22.6, 181.0],
-  ["M9", 72.6, 19.0], ["M9", 72.6, 25.0], ["M9", 72.6, 31.0],
-  ["M9", 72.6, 119.0], ["M9", 72.6, 125.0], ["M9", 72.6, 131.0],
-  ["M9", 122.6, 69.0], ["M9", 122.6, 75.0], ["M9", 122.6, 81.0],
-  ["M9", 122.6, 169.0], ["M9", 122.6, 175.0], ["M9", 122.6, 181.0],
-  ["M9", 172.6, 19.0], ["M9", 172.6, 25.0], ["M9", 172.6, 31.0],
-  ["M9", 172.6, 119.0], ["M9", 172.6, 125.0], ["M9", 172.6, 131.0],
+  ["M9", 26.8, 69.0], ["M9", 26.8, 75.0], ["M9", 26.8, 81.0],
+  ["M9", 26.8, 169.0], ["M9", 26.8, 175.0], ["M9", 26.8, 181.0],
+  ["M9", 76.8, 19.0], ["M9", 76.8, 25.0], ["M9", 76.8, 31.0],
+  ["M9", 76.8, 119.0], ["M9", 76.8, 125.0], ["M9", 76.8, 131.0],
+  ["M9", 126.8, 69.0], ["M9", 126.8, 75.0], ["M9", 126.8, 81.0],
+  ["M9", 126.8, 169.0], ["M9", 126.8, 175.0], ["M9", 126.8, 181.0],
+  ["M9", 176.8, 19.0], ["M9", 176.8, 25.0], ["M9", 176.8, 31.0],
+  ["M9", 176.8, 119.0], ["M9", 176.8, 125.0], ["M9", 176.8, 131.0],
 ]
