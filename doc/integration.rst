@@ -50,8 +50,22 @@ read through the register port (interface, Memory BIST) and needs no tester pins
 Hand-off views
 --------------
 
-``make`` builds every view from the committed files: the synthesized netlist, the placed database
-and, once those stages are part of the build, the scan-inserted netlist, the routed database, the
-GDS, LEF, Liberty, SPEF and the constraints by mode. The pin order follows the floorplan: requests
-on the west edge, results on the east edge, the register port, test and scan pins on the south
-edge, and ``clk`` and ``rst_n`` at the southwest corner.
+``make views`` builds every view from the committed files and puts them in ``build/nhr/views``:
+
+==========================  ===========================================================
+File                        Contents
+==========================  ===========================================================
+``nhr.gds``                 layout, with the SRAMs as empty cells (the kit's macros ship
+                            no layout)
+``nhr.lef``                 abstract with pins and obstructions
+``nhr.v``                   scan-inserted netlist of the final database
+``nhr.spef``                extracted parasitics of the final database
+``nhr_SS.lib`` and others   timing model at SS, TT and FF, each written in a session of
+                            its own from constraints without a driving cell
+``func.sdc`` and others     constraints of the functional, shift and BIST modes
+==========================  ===========================================================
+
+The pin order follows the floorplan: requests on the west edge, results on the east edge, the
+register port, test and scan pins on the south edge, and ``clk`` and ``rst_n`` at the southwest
+corner. The timing models rest on the SRAMs' typical-only views with a 10% derate, so paths
+through the SRAMs are estimates.

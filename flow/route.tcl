@@ -109,17 +109,45 @@ proc repair_routed_hold {mode database spef report} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   detailed_placement
 
-  set nets [dict create]
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set place [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
-      continue
+    if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+      lappend changed $inst
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
+  }
+
+  # A pin next to a new or moved cell can lose the access point that its
+  # old wire used, and the detailed router then stops (DRT-1231). The
+  # neighbours within 0.5 um in the same rows are routed again as well.
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set reach [ord::microns_to_dbu 0.5]
+  set nets [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set neighbours [list $inst]
+    dict for {row cells} $rows {
+      if {$row < [$box yMin] - [$box dy] || $row > [$box yMax]} {
+        continue
+      }
+      foreach cell $cells {
+        lassign $cell left right other
+        if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
+          lappend neighbours $other
+        }
+      }
+    }
+    foreach other $neighbours {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
       }
     }
   }
@@ -131,7 +159,7 @@ proc repair_routed_hold {mode database spef report} {
   global_route -end_incremental -congestion_report_file $out_dir/congestion_hold_$mode.rpt
   check_placement -verbose
   global_connect
-  note $report "$mode hold repair: [dict size $nets] nets to route again, [slack_line] before routing"
+  note $report "$mode hold repair: [llength $changed] cells changed, [dict size $nets] nets to route again, [slack_line] before routing"
 }
 
 switch $step {
