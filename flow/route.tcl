@@ -132,7 +132,7 @@ proc repair_routed_hold {mode database spef report} {
     set box [$inst getBBox]
     set neighbours [list $inst]
     dict for {row cells} $rows {
-      if {$row < [$box yMin] - [$box dy] || $row > [$box yMax]} {
+      if {$row < [$box yMin] - [$box getDY] || $row > [$box yMax]} {
         continue
       }
       foreach cell $cells {
