@@ -58,20 +58,23 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
      - high
      - The transport banks stand in a column at the east edge and the adjacency banks form a
        facing pair in the southeast.
-     - Floorplan check in CI; congestion map and layout picture of the first placement
+     - Floorplan check in CI; congestion picture and layout picture of the routed runs (run
+       records, Routing)
    * - R7
      - One strap pair per bump row could not hold 14 mV at the clock buffers.
      - medium
      - M8 and M9 carry power only, as wide strap pairs at a fine pitch; sign-off is fed at the
        bumps; clock buffers stay out of the rows beside macro pin edges.
-     - ``signoff`` ir on the routed database; the clock buffer drop script
+     - ``signoff`` ir on the routed database and the clock buffer drop script (run records,
+       Routing: run 8 missed at 2.72%, which the halved strap pitch of run 9 answers)
    * - R8
      - ``LABEL_SLOTS`` chosen on the synthesized count alone would miss the placed size by about
        7,000 cells of hold buffers and clock tree.
      - medium
      - The choice counts synthesized cells plus the predicted additions and is checked on the
        placed and routed databases.
-     - Runs table (synthesized, placed and routed cell counts)
+     - Runs table (synthesized, placed and routed cell counts: 22,762, 23,407 and 27,556 at
+       14 slots)
    * - R9
      - The plan gave 113 south-edge pins and 20 core cycles a commit.
      - medium

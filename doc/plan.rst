@@ -176,8 +176,11 @@ labels is carried only from edge 7 to edge 14. Even at 14 slots the block is far
 48,000 cells first planned, so ``LABEL_SLOTS`` is 14, the value nearest that size, and the
 planned size is corrected here to about 31,000 placed cells. Nothing was added to reach a size.
 At 14 slots every walk of the tables (1 + 10 + 2 + 1 labels) fits in the stack, so the depth
-rule never sends a lookup to the slow path; the throughput is unchanged. The counts of later
-stages are in the runs table.
+rule never sends a lookup to the slow path; the throughput is unchanged. The routed database of
+run 9 has 27,556 cells: the stages after placement added 4,149 (clock tree, hold and repair
+buffers) rather than the 8,200 predicted, because few SRAM inputs missed hold before repair (42
+in run 6). The corrected size is therefore about 27,500 cells. The counts of each stage are in
+the runs table.
 
 Floorplan
 ---------
@@ -274,6 +277,15 @@ Clock cells are kept out of the strips beside the macros' pin edges, where the h
 and where SRAM read current peaks, and are locked while the repair buffers are legalized. Only
 cells on ``clk`` may feed an SRAM chain, because cells of the register file's tree carry
 ``reg_clk`` in functional mode.
+
+RTL freeze
+----------
+
+The RTL and the testbench are frozen at commit ``0c7c1e0``. The routed runs called for no change
+to them: the one setup miss they showed (the BIST select into the SRAM input muxes, -7.5 ps at
+SS in run 8) was closed in the flow by letting repair size the scan flop that drives it, and
+run 9 met setup and hold in every mode at every corner. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Verification
 ------------

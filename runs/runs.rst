@@ -14,12 +14,19 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 3      place, 12, aspect 1.1   floorplan   n/a     n/a     n/a     n/a       n/a    n/a          n/a
 4      place, 12, aspect 1.2   placement   +23.5   0       n/a     0         n/a    20,135       22,174
 5      place, 14, aspect 1.2   placement   +15.6   0       n/a     0         n/a    20,331       23,403
+6      clock tree on run 5     clock tree  +20.2   0       +9.9    n/a       n/a    n/a          27,219
+7      route, first tree       routed      +0.3    0       -3.6    0         0      n/a          n/a
+8      route, fixed tree       sign-off    -7.5    -21.1   -26.0   0         0      20,688       27,367
+9      rebuilt from floorplan  sign-off    +12.0   0       +3.9    0         0      20,710       27,556
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
-Area is standard cells plus macros as ``report_design_area`` gives it; cells are standard
-cells without taps and end caps (4,254 to 4,500 of them). Run 1's slack is from an ideal-clock,
-wire-free timing of the synthesized netlist. Run 3 stopped at the floorplan check (see
-placement.rst). Run 5 is the CI flow on commit ``ccfd8d4`` and later.
+Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
+from run 8 on; cells are standard cells without taps, end caps and fill (4,254 to 4,500 taps and
+end caps). Run 1's slack is from an ideal-clock, wire-free timing of the synthesized netlist.
+Run 3 stopped at the floorplan check (placement.rst). Run 5 is the CI flow on commit ``ccfd8d4``
+to ``fbdab6a``. Run 6's figures are from placement estimates after repair, run 7's from the
+flow's own routed timing (hold at FF, with the shift mode at -32.5 ps), and runs 8 and 9's from
+the whole ``signoff run``, worst over the three modes (TNS is the setup misses' total).
 
-Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (scratch
-attempts at the clock tree, not in the table because no database of the build came from them).
+Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
+the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs).

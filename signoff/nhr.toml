@@ -72,11 +72,12 @@ workload = "test=workload"
 # an adjacency bank and 0.75 mW for a transport bank. The fakeram Liberty
 # views already charge 2.84 mW per instance at this workload whatever the
 # macro (a constant internal power on the clock pin; 2.98 to 3.12 mW for
-# the tunnel banks with their wide outputs), so each entry is the
-# difference. The transport and adjacency banks share one macro and take
-# the adjacency bank's figure, which overstates the four transport banks by
-# 3 mW in all.
-macro_mw = { fakeram7_2048x39 = -0.34, fakeram7_256x256 = 1.0, fakeram_256x64 = -1.34 }
+# the tunnel banks with their wide outputs), and an entry must be above
+# zero. So the tunnel banks get the difference, and the others a token
+# 0.01 mW, which leaves the service banks 0.35 mW, the
+# adjacency banks 1.35 mW and the transport banks 2.1 mW each above the
+# specification's figure (11.8 mW in all).
+macro_mw = { fakeram7_2048x39 = 0.01, fakeram7_256x256 = 1.0, fakeram_256x64 = 0.01 }
 # Bumps sit on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from
 # the block origin, VDD where i + j is even. Each bump feeds the M9 strap of
 # its own net that runs through its footprint, on the strap's centre line,

@@ -6,62 +6,89 @@ merges an MPLS label stack of up to 14 entries and returns the result under cred
 stages and commits entries through a 250 MHz register port; memory BIST and 16 scan chains are
 built in. The block is `nhr`, flat, in ASAP7 at 1.0 GHz.
 
-![Placed nhr](runs/place_14.png)
+![Routed nhr](runs/routed_run9.png)
 
-The specification is in [doc/plan.rst](doc/plan.rst) (architecture, sizes, floorplan) and
-[doc/interface.rst](doc/interface.rst) (ports, registers and timing); the review table is
-[doc/design_review.rst](doc/design_review.rst) and the protocol models are described in
-[doc/model.rst](doc/model.rst).
+The specification is in [doc/plan.rst](doc/plan.rst) (architecture, sizes, floorplan, power grid
+and clocks) and [doc/interface.rst](doc/interface.rst) (ports, registers and timing); the review
+table is [doc/design_review.rst](doc/design_review.rst), the protocol models are described in
+[doc/model.rst](doc/model.rst) and the chip team's notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The RTL, testbench, models, constraints and the flow through placement are built
-and checked in CI; the clock tree, routing, GDS and a whole sign-off run are not yet part of the
-build (see Open items).
+Not signed off. The flow runs from RTL to a routed database, GDS and hand-off views, and a whole
+`signoff run` has been made on it in every mode at SS, TT and FF; the misses stand in
+`signoff/pending` with their figures. The RTL is frozen at commit `0c7c1e0` (see below).
+
+The latest whole run (run 9, commit `70105a6`) gave SIGNOFF FAIL with 25 checks passed: setup
+and hold are met in every mode at every corner, and gatesim, equiv, rtl, crossings, drc, lvs,
+routing, grid and electrical pass. It failed on clock slew at 2 of 5,067 clock pins, and on power
+and ir, whose SRAM power entries the command refused as negative. With the entries corrected,
+power and ir were run again alone (`--only power,ir`) on the same database and passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 893 Mpps | 983.4 Mpps | bench `+test=workload` |
-| Latency | at most 22 cycles | 15 cycles | bench `+test=workload` |
-| Bench | every run passes | 11 of 11 runs, 15 of 15 items | `signoff --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 99.73% lines, 99.65% branches | `signoff --only coverage` |
-| Setup at SS, 1.0 GHz, placed | WNS no worse than -50 ps | +15.6 ps, TNS 0 | run 5 (placement, estimate) |
-| Utilization at start | 50% | 50.0% at floorplan, 52% placed | run 5 |
-| Aspect ratio | 1.0 to 1.2 | 1.2 (180.8 x 216.8 um core) | run 5 |
-| SLVT share | at most 32% of cells | 12.8% placed, 18.5% synthesized | runs 5 and 2 |
-| Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops, all shift in simulation | run 5, `scripts/scan_shift.sh` on the placed database |
-| Global route overflow | none | 0 | run 5 |
-| Cells | about 48,000 planned, corrected to about 31,000 | 22,762 synthesized, 23,403 placed | runs 2 and 5 |
-| Hold at FF, clock insertion and skew, IR drop, DRC, LVS | as specified | not yet run on a routed database | |
+| Throughput | at least 893 Mpps | 983.4 Mpps | sign-off bench, `+test=workload` |
+| Latency | at most 22 cycles | 15 cycles | sign-off bench, `+test=workload` |
+| Bench, gate-level simulation | every run passes | 15 of 15 items on RTL, 22 of 22 on the netlists | run 9 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | run 9 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches (one exclusion) | run 9 sign-off |
+| Setup at SS, 1.0 GHz | no negative slack in any mode | +12.0 ps (func), +24.7 ps (BIST), +1,561 ps (shift at 100 MHz) | run 9 sign-off |
+| Hold at FF | no negative slack in any mode | +4.7 ps (func and BIST), +3.9 ps (shift); worst at any corner +3.9 ps | run 9 sign-off |
+| Clock insertion delay | at most 350 ps at every corner, SRAM pins counted | 302.8 ps at SS, 242.4 ps at TT, 216.9 ps at FF | run 9, `make check-clock-tree` |
+| Clock skew | at most 80 ps at every corner, SRAM pins counted | **93.4 ps at SS** (miss), 74.3 at TT, 70.6 at FF; registers alone 41.5 ps | run 9, `make check-clock-tree` |
+| Static IR drop | 2.4% a rail at the virus power (21 mV at 1.25 times) | 1.13% VDD (7.89 mV), 1.22% VSS (8.56 mV); run 9, `--only power,ir` | run 9 sign-off |
+| Drop at clock buffers and gates | 11.2 mV at the virus power (14 mV at 1.25 times) | **16.0 mV** (miss) with both rails added; 7.65 and 8.36 mV a rail | run 9, `make check-clock-drop` |
+| SLVT share | at most 32% of cells | 15.0% routed, 18.5% synthesized | run 9, `make check-slvt` |
+| Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops, all shift on the final netlist | run 9, `make check-scan-shift` |
+| Aspect ratio, utilization at start | 1.0 to 1.2, 50% | 1.2 (180.8 x 216.8 um core), 50.0% at the floorplan, 53.2% routed | run 9 |
+| Signals on M1 to M7 | no signal above M7 | M2 to M7, global route overflow 0 | run 9 |
+| DRC, LVS | no class of error beyond a stock block's | 0 DRC violations (118,426 markers in the 16 rules that stock blocks break, not judged), LVS pass | run 9 sign-off |
+| Cells | about 48,000 planned, corrected to about 31,000 | 22,762 synthesized, 23,407 placed, 27,556 routed | runs 2 and 9 |
 
-Figures are from commit `7846735`, whose RTL and flow scripts are those of this landing; placement figures rest on estimated
-wires and the macros' typical-only views, so they are estimates. The runs are listed in
-[runs/runs.rst](runs/runs.rst).
+Figures rest on the SRAMs' typical-only timing views with a 10% derate and on their access
+power as the specification gives it, so paths through the SRAMs, the power and the drop are
+estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each.
 
 ## Open items
 
-- Clock tree, hold repair, routing, GDS and the whole sign-off run in every mode. A first clock
-  tree script measured 404 ps of insertion and 111 ps of skew at SS against 350 and 80, so it
-  is not part of the build yet (runs/clock_tree.rst).
-- The own checks of clock insertion and skew and of the drop at clock cells have run only on
-  scratch databases; scan shift has run on the placed netlist, not yet on a final one.
-- RTL freeze is not declared: it waits for the routed timing.
-- The six fakeram_256x64 share one power entry in the sign-off configuration, so the transport
-  banks are charged at the adjacency banks' rate (3 mW too much in all).
+- Clock slew of 73.1 ps against 60 ps at TT on two BIST flops' clock pins, one leaf of the
+  ungated tree (sign-off `clocks`).
+- Clock skew at SS of 93.4 ps against 80 ps, set by two SRAM chains (transport bank 1 early,
+  adjacency bank 1 late); the registers alone are within 41.5 ps. The chain rounds end on a
+  rebuild that is not measured again.
+- Drop at clock buffers: 16.0 mV against 11.2 mV when both rails are added, the way the project's
+  script reads the limit; each rail alone is within it.
+- These three are to be fixed by an ECO on the routed database (a larger leaf buffer, one more
+  stage or a pad in two SRAM chains, and spreading the clock buffers of the adjacency and result
+  trees round (140, 105) um), which is not written yet. Each stands in `signoff/pending`.
+- The SRAM power entries cannot go below zero, so the service, adjacency and transport banks
+  are charged 0.35, 1.35 and 2.1 mW each above their access power (11.8 mW in all), on top of
+  the fakeram Liberty views' own 2.84 mW; the drop figures are therefore high.
+- `make signoff` has not run from a clean checkout end to end; run 9 ran its stages one by one
+  and two sessions were repeated from the saved database of the step before (runs/routing.rst).
+  `make views` has not run on run 9's database.
+
+## RTL freeze
+
+The RTL and testbench are frozen at commit `0c7c1e0`. The routed runs called for no RTL change:
+the one setup miss (the BIST select into the SRAM input muxes, -7.5 ps in run 8) was fixed in
+the flow by letting repair size the scan flop that drives it.
 
 ## Building
 
 Tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model`
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), ImageMagick's `convert` for the
+pictures under `runs/`, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model`
 also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | one flow stage, saved under `build/nhr/STAGE` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage, saved under `build/nhr/STAGE` |
+| `make views` | GDS, LEF, Liberty by corner, netlist, SPEF and constraints under `build/nhr/views` |
+| `make signoff` | everything to GDS and the views, the whole `signoff run`, then the own checks; about 2.5 hours on 8 threads |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
-| `scripts/scan_shift.sh DATABASE` | scan shift through all 16 chains of the database's netlist |
 
 `THREADS` (default 8) is pinned so that runs repeat.
