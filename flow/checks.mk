@@ -40,3 +40,15 @@ check-final-floorplan: final
 # No control output unknown after reset, in Icarus on the RTL
 check-four-state:
 	scripts/four_state_reset.sh
+
+# Drop map of a sign-off run and the database that it judged. IR_COMMIT
+# names the commit that the run was made on.
+IR_COMMIT ?= $(shell git rev-parse --short HEAD)
+IR_LABEL ?=
+DROP_MAP ?= runs/drop_map.png
+
+.PHONY: drop-map
+
+drop-map:
+	$(PYTHON_EXE) scripts/drop_map.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --commit $(IR_COMMIT) \
+	  --label "$(IR_LABEL)" --out $(DROP_MAP)
