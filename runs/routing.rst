@@ -111,6 +111,12 @@ transport bank 1 and adjacency bank 1; the registers alone span 41.5 ps), and th
 reads 16.0 mV against 11.2 mV with both rails added (``scripts/clock_drop.py``; each rail alone is
 within). These three misses are in the pending list.
 
+The drop map of this run (``drop_map_run9.png``, from ``make drop-map``) puts the worst of both
+rails together in the east logic between x = 135 and 152 um and y = 95 and 120 um, where the sum
+of the two rails passes 15 mV. That patch lies in the middle of the square of bumps at x = 125
+and 175 um, y = 75 and 125 um, 27 to 44 um from each, and it is also where the clock
+buffers bunch.
+
 Two sessions of this run were lost to our own scripts, not to the tools: a routing step was
 edited while a session of it was running, and the session, which reads its script as it goes,
 stopped on the shifted text after the detailed route had finished; and the first neighbour search
