@@ -41,14 +41,21 @@ check-final-floorplan: final
 check-four-state:
 	scripts/four_state_reset.sh
 
-# Drop map of a sign-off run and the database that it judged. IR_COMMIT
-# names the commit that the run was made on.
+# Drop map and IR results of a sign-off run and the database that it judged.
+# IR_COMMIT names the commit that the run was made on, and IR_RATES a file
+# with the workload's SRAM access rates for a run without the testbench.
 IR_COMMIT ?= $(shell git rev-parse --short HEAD)
 IR_LABEL ?=
+IR_RATES ?=
 DROP_MAP ?= runs/drop_map.png
+IR_DOC ?= doc/ir.rst
 
-.PHONY: drop-map
+.PHONY: drop-map ir-results
 
 drop-map:
 	$(PYTHON_EXE) scripts/drop_map.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --commit $(IR_COMMIT) \
 	  --label "$(IR_LABEL)" --out $(DROP_MAP)
+
+ir-results: drop-map
+	$(PYTHON_EXE) scripts/ir_results.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --commit $(IR_COMMIT) \
+	  --label "$(IR_LABEL)" --map $(DROP_MAP) $(if $(IR_RATES),--rates $(IR_RATES)) --out $(IR_DOC)

@@ -111,13 +111,12 @@ def read_rails(folder, supply=SUPPLY_V):
 # Database
 
 LAYOUT = r"""
-set dbu [$block getDefUnits]
 set die [$block getDieArea]
-puts "DIE [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]"
+puts "DIE [$block getDefUnits] [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    puts "MACRO [$inst getName] [[$inst getMaster] getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]"
+    puts "MACRO [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
 """
@@ -140,6 +139,7 @@ def read_layout(odb):
             raise InputError(f"openroad could not read {odb}: {error}") from None
 
     layout = {"clock_cells": {}, "macros": [], "die": None}
+    units = None
     for line in result.stdout.splitlines():
         words = line.split()
         if words[:1] == ["MISSING"]:
@@ -147,11 +147,13 @@ def read_layout(odb):
         if words[:1] == ["CELL"]:
             layout["clock_cells"][words[1]] = words[2]
         if words[:1] == ["DIE"]:
-            layout["die"] = tuple(float(word) for word in words[1:5])
+            units = float(words[1])
+            layout["die"] = tuple(int(word) / units for word in words[2:6])
         if words[:1] == ["MACRO"]:
-            layout["macros"].append((words[1], words[2], *(float(word) for word in words[3:7])))
+            layout["macros"].append((words[1], words[2], *(int(word) for word in words[3:7])))
     if result.returncode != 0 or layout["die"] is None or not layout["clock_cells"] or not layout["macros"]:
         raise InputError(f"openroad did not list the die, macros and clock cells of {odb} (exit {result.returncode})")
+    layout["macros"] = [(name, master, *(value / units for value in box)) for name, master, *box in layout["macros"]]
     return layout
 
 
@@ -499,8 +501,9 @@ def main():
         missing = [name for name in layout["clock_cells"] if name not in rails["VDD"].index]
         if missing:
             raise InputError(f"{len(missing)} clock cells have no voltage, first {missing[0]}")
+        supply = rails["VDD"]
         layout["clock_places"] = [
-            (rails["VDD"].x[rails["VDD"].index[name]], rails["VDD"].y[rails["VDD"].index[name]], clock_drop.kind_of(master))
+            (supply.x[supply.index[name]], supply.y[supply.index[name]], clock_drop.kind_of(master))
             for name, master in layout["clock_cells"].items()
         ]
 
