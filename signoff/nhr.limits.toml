@@ -3,9 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 48,000 placed cells, because
-# synthesis settings alone move the count by half.
-cells = 96000
+# Ceiling on cells: twice the corrected estimate of about 31,000 placed cells
+# at LABEL_SLOTS = 14, because synthesis settings alone move the count by half.
+cells = 62000
 
 [limits]
 # 21 mV (3% of 0.7 V) per rail at 1.25 times the virus power. The drop is
@@ -79,3 +79,12 @@ min = 893.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22.0
+
+# Outline, fixed at RTL freeze: a 180.792 x 216.81 um core (aspect 1.2) at 50%
+# starting utilization of the first synthesis, with a 2.16 um margin on every
+# side, is 40,933.8 um2 of die. The band allows a few rows either way and no
+# relief of the utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 40000.0
+max = 41000.0
