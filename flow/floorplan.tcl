@@ -282,7 +282,7 @@ tapcell -distance 25 \
 #
 # Bumps sit on a 50 um pitch from the block origin, centred at 25 + 50i um,
 # VDD where i + j is even. M9 (vertical) and M8 (horizontal) run as VDD and
-# VSS pairs at a quarter of that pitch, and one pair is centred on every
+# VSS pairs at an eighth of that pitch, and one pair is centred on every
 # bump row and column, so each bump lands on straps of its own net.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -290,9 +290,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set bump_pitch 50.0
+# The top straps are as wide as M8 and M9 allow (2 um) and as close as
+# the wide-metal spacing allows (1 um). Run 9 had pairs at a quarter of the
+# bump pitch and dropped most of its 8 mV in these two layers; pairs at an
+# eighth halve their resistance.
 set top_width 2.0
-set top_spacing 1.6
-set top_pitch [expr {$bump_pitch / 4}]
+set top_spacing 1.125
+set top_pitch [expr {$bump_pitch / 8}]
 set first_vdd [expr {25.0 - ($top_width + $top_spacing) / 2 - $core_margin}]
 set top_offset [expr {fmod($first_vdd, $top_pitch)}]
 

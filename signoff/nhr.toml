@@ -81,25 +81,25 @@ macro_mw = { fakeram7_2048x39 = 0.01, fakeram7_256x256 = 1.0, fakeram_256x64 = 0
 # Bumps sit on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from
 # the block origin, VDD where i + j is even. Each bump feeds the M9 strap of
 # its own net that runs through its footprint, on the strap's centre line,
-# 1.8 um west of the bump centre for VDD and 1.8 um east for VSS, at three
+# 1.56 um west of the bump centre for VDD and 1.56 um east for VSS, at three
 # points 6 um apart.
 sources.VDD = [
-  ["M9", 23.2, 19.0], ["M9", 23.2, 25.0], ["M9", 23.2, 31.0],
-  ["M9", 23.2, 119.0], ["M9", 23.2, 125.0], ["M9", 23.2, 131.0],
-  ["M9", 73.2, 69.0], ["M9", 73.2, 75.0], ["M9", 73.2, 81.0],
-  ["M9", 73.2, 169.0], ["M9", 73.2, 175.0], ["M9", 73.2, 181.0],
-  ["M9", 123.2, 19.0], ["M9", 123.2, 25.0], ["M9", 123.2, 31.0],
-  ["M9", 123.2, 119.0], ["M9", 123.2, 125.0], ["M9", 123.2, 131.0],
-  ["M9", 173.2, 69.0], ["M9", 173.2, 75.0], ["M9", 173.2, 81.0],
-  ["M9", 173.2, 169.0], ["M9", 173.2, 175.0], ["M9", 173.2, 181.0],
+  ["M9", 23.438, 19.0], ["M9", 23.438, 25.0], ["M9", 23.438, 31.0],
+  ["M9", 23.438, 119.0], ["M9", 23.438, 125.0], ["M9", 23.438, 131.0],
+  ["M9", 73.438, 69.0], ["M9", 73.438, 75.0], ["M9", 73.438, 81.0],
+  ["M9", 73.438, 169.0], ["M9", 73.438, 175.0], ["M9", 73.438, 181.0],
+  ["M9", 123.438, 19.0], ["M9", 123.438, 25.0], ["M9", 123.438, 31.0],
+  ["M9", 123.438, 119.0], ["M9", 123.438, 125.0], ["M9", 123.438, 131.0],
+  ["M9", 173.438, 69.0], ["M9", 173.438, 75.0], ["M9", 173.438, 81.0],
+  ["M9", 173.438, 169.0], ["M9", 173.438, 175.0], ["M9", 173.438, 181.0],
 ]
 sources.VSS = [
-  ["M9", 26.8, 69.0], ["M9", 26.8, 75.0], ["M9", 26.8, 81.0],
-  ["M9", 26.8, 169.0], ["M9", 26.8, 175.0], ["M9", 26.8, 181.0],
-  ["M9", 76.8, 19.0], ["M9", 76.8, 25.0], ["M9", 76.8, 31.0],
-  ["M9", 76.8, 119.0], ["M9", 76.8, 125.0], ["M9", 76.8, 131.0],
-  ["M9", 126.8, 69.0], ["M9", 126.8, 75.0], ["M9", 126.8, 81.0],
-  ["M9", 126.8, 169.0], ["M9", 126.8, 175.0], ["M9", 126.8, 181.0],
-  ["M9", 176.8, 19.0], ["M9", 176.8, 25.0], ["M9", 176.8, 31.0],
-  ["M9", 176.8, 119.0], ["M9", 176.8, 125.0], ["M9", 176.8, 131.0],
+  ["M9", 26.563, 69.0], ["M9", 26.563, 75.0], ["M9", 26.563, 81.0],
+  ["M9", 26.563, 169.0], ["M9", 26.563, 175.0], ["M9", 26.563, 181.0],
+  ["M9", 76.563, 19.0], ["M9", 76.563, 25.0], ["M9", 76.563, 31.0],
+  ["M9", 76.563, 119.0], ["M9", 76.563, 125.0], ["M9", 76.563, 131.0],
+  ["M9", 126.563, 69.0], ["M9", 126.563, 75.0], ["M9", 126.563, 81.0],
+  ["M9", 126.563, 169.0], ["M9", 126.563, 175.0], ["M9", 126.563, 181.0],
+  ["M9", 176.563, 19.0], ["M9", 176.563, 25.0], ["M9", 176.563, 31.0],
+  ["M9", 176.563, 119.0], ["M9", 176.563, 125.0], ["M9", 176.563, 131.0],
 ]
