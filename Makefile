@@ -38,12 +38,15 @@ test: ci
 # run every sign-off group, then the own checks. The own checks run even when
 # the sign-off run fails, and the target fails if anything did.
 signoff:
+	@mkdir -p build && date +%s > build/signoff_started
 	$(MAKE) final views
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/nhr || { status=1; failed="signoff"; }; \
-	for check in $(CHECKS); do \
+	for check in $(CHECKS) drop-map ir-results; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
+	elapsed=$$(( $$(date +%s) - $$(cat build/signoff_started) )); \
+	echo "make signoff: wall time $$((elapsed / 3600)) h $$((elapsed % 3600 / 60)) min at THREADS=$(THREADS)"; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: all passed"; fi; \
 	exit $$status
 

@@ -295,6 +295,10 @@ foreach head $heads {
   dict set head_of [$head getName] 1
 }
 
+source flow/far_sinks.tcl
+set far_sink_limit 40.0
+puts "clock nets changed for far sinks: [llength [rehang_far_sinks $head_of $far_sink_limit]]"
+
 # Latest register arrival under each head, at SS
 proc head_latest {heads head_of} {
   set latest [dict create]
@@ -391,10 +395,10 @@ for {set round 0} {$round < 8} {incr round} {
 #
 # Each SRAM clock pin is fed by a chain of buffers from the clock net whose
 # driver lets it arrive nearest the registers' mean arrival at SS. A stage
-# spans at most 50 um and takes about stage_delay ps, which the first build
-# measures and the second corrects.
+# spans at most 35 um and takes about stage_delay ps on the first build,
+# which the rounds below then measure.
 set_propagated_clock [all_clocks]
-set stage_span 50.0
+set stage_span 35.0
 set stage_delay 22.0
 
 proc pin_arrival {pin} {
@@ -506,48 +510,90 @@ proc add_chain {iterm sources target stage_delay} {
     }
     set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $x $y $stages $arrival]
+      set best [list $error $source $stages]
     }
   }
   if {$best eq ""} {
     error "no clock net can reach [[$iterm getInst] getName] in time"
   }
-  lassign $best error net x y stages arrival
-  set name clk_chain_[regsub -all {\W+} [[$iterm getInst] getName] _]
-  lassign [build_chain $name $net $stages $pin_x $pin_y $x $y] last cells
-  $iterm connect $last
-  return [list $iterm $stages $arrival $cells]
+  lassign $best error source stages
+  return [build_chain_from $iterm $source $stages]
 }
 
+# The fewest stages that keep every stage within the span
+proc fewest_stages {iterm source} {
+  global stage_span
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign $source net x y arrival
+  set distance [expr {abs([microns $pin_x] - $x) + abs([microns $pin_y] - $y)}]
+  return [expr {max(1, int(ceil($distance / $stage_span)))}]
+}
+
+proc build_chain_from {iterm source stages} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign $source net x y arrival
+  set name clk_chain_[regsub -all {\W+} [[$iterm getInst] getName] _]
+  lassign [build_chain $name $net $stages [microns $pin_x] [microns $pin_y] $x $y] last cells
+  $iterm connect $last
+  return [list $iterm $stages $source $cells]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The chains aim at the registers' mean arrival, so that the SRAMs sit in
+# the middle of the registers' spread.
 estimate_parasitics -placement
 set arrivals [register_arrivals]
-set target [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
-puts [format "registers: %d, arrivals %.1f to %.1f ps at SS, SRAM target %.1f ps" \
+set target [mean_of $arrivals]
+puts [format "registers: %d, arrivals %.1f to %.1f ps at SS, mean and SRAM target %.1f ps" \
         [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
 set sources [chain_sources]
 set chains [lmap iterm $sram_pins {add_chain $iterm $sources $target $stage_delay}]
 
-# A chain that misses the target by more than 10 ps is built again with
-# its own measured delay per stage, up to three times.
-for {set round 0} {$round < 3} {incr round} {
+# Every build is measured. A chain that misses the target by more than
+# half a stage is built again from the same source with the stage count
+# that its measured delay per stage asks for. Keeping the source keeps the
+# delay per stage nearly the same, so the rounds converge. The loop
+# ends on a measurement, so that the report below shows the tree as it
+# stands. The clock ECO on the routed wires takes the rest.
+set chain_rounds 4
+for {set round 0} {1} {incr round} {
   clear_strips
   detailed_placement
   estimate_parasitics -placement
   set rebuilt {}
+  set misses 0
   foreach chain $chains {
-    lassign $chain iterm stages arrival cells
+    lassign $chain iterm stages source cells
+    set arrival [lindex $source 3]
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set measured [pin_arrival $pin]
     set per_stage [expr {($measured - $arrival) / $stages}]
-    puts [format "%-40s %2d stages from %.1f ps, %.1f ps per stage, arrives at %.1f ps" \
-            [[$iterm getInst] getName] $stages $arrival $per_stage $measured]
-    if {abs($measured - $target) > 10.0} {
-      remove_chain $iterm $cells
-      set chain [add_chain $iterm $sources $target $per_stage]
+    set wanted [expr {max(1, $stages + int(round(($target - $measured) / $per_stage)))}]
+    puts [format "round %d: %-36s %2d stages from %5.1f ps, %4.1f ps per stage, arrives at %5.1f ps" \
+            $round [[$iterm getInst] getName] $stages $arrival $per_stage $measured]
+    if {$wanted != $stages} {
+      incr misses
+      if {$round < $chain_rounds} {
+        # A chain that would need stages longer than the span starts
+        # again from a later source, chosen with its measured stage delay.
+        remove_chain $iterm $cells
+        if {$wanted >= [fewest_stages $iterm $source]} {
+          set chain [build_chain_from $iterm $source $wanted]
+        } else {
+          set chain [add_chain $iterm $sources $target $per_stage]
+        }
+      }
     }
     lappend rebuilt $chain
   }
   set chains $rebuilt
+  if {$misses == 0 || $round == $chain_rounds} {
+    puts "round $round: $misses of [llength $chains] chains more than half a stage off the target"
+    break
+  }
 }
 
 # Test clock mux
@@ -583,18 +629,21 @@ set behind [expr {[mean_arrival $register_file] - [pin_arrival $mux_name]}]
 puts [format "register file: %d flops, %.1f ps behind the mux" [llength $register_file] $behind]
 $mux_pin disconnect
 set chain [add_chain $mux_pin $sources [expr {$target - $behind}] $stage_delay]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {1} {incr round} {
   clear_strips
   detailed_placement
   estimate_parasitics -placement
-  lassign $chain iterm stages arrival cells
+  lassign $chain iterm stages source cells
+  set arrival [lindex $source 3]
   set mean [mean_arrival $register_file]
   set per_stage [expr {([pin_arrival $mux_name] - $arrival) / $stages}]
+  set wanted [expr {max([fewest_stages $iterm $source], $stages + int(round(($target - $mean) / $per_stage)))}]
   puts [format "test clock mux: %2d stages from %.1f ps, register file at %.1f ps on average" $stages $arrival $mean]
-  if {abs($mean - $target) > 10.0} {
-    remove_chain $iterm $cells
-    set chain [add_chain $mux_pin $sources [expr {$target - $behind}] $per_stage]
+  if {$wanted == $stages || $round == $chain_rounds} {
+    break
   }
+  remove_chain $iterm $cells
+  set chain [build_chain_from $mux_pin $source $wanted]
 }
 set_case_analysis 0 [get_ports test_mode]
 

@@ -8,7 +8,7 @@ ROUTE_DIR := build/nhr/route
 FINAL_DIR := build/nhr/final
 VIEWS_DIR := build/nhr/views
 
-CTS_INPUTS := build/nhr/place/nhr_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
+CTS_INPUTS := build/nhr/place/nhr_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl flow/far_sinks.tcl
 ROUTE_INPUTS := $(CTS_DIR)/nhr_cts.odb constraints/func.sdc flow/common.tcl flow/route.tcl
 FINAL_INPUTS := $(ROUTE_DIR)/nhr_route.odb flow/finish.tcl flow/stream_gds.py
 
@@ -54,7 +54,8 @@ $(CTS_DIR)/nhr_cts.odb: $(CTS_DIR)/inputs.md5
 # Routing steps
 # Each step saves its database and can be run again alone from the one
 # before it with 'make route-step STEP=NAME': global, detail,
-# detail_extract, hold_func, hold_shift, fill or extract.
+# detail_extract, clock_eco, clock_eco_extract, hold_func, hold_shift, fill
+# or extract.
 define route_step
 	ROUTE_STEP=$(1) $(OPENROAD) -log $(ROUTE_DIR)/$(1).log flow/route.tcl
 endef
@@ -74,7 +75,25 @@ $(ROUTE_DIR)/nhr_detailed_route.spef: $(ROUTE_DIR)/nhr_detailed_route.odb
 	$(call route_step,detail_extract) || { rm -f $@; exit 1; }
 	@test -f $@
 
-$(ROUTE_DIR)/nhr_hold_func.odb: $(ROUTE_DIR)/nhr_detailed_route.spef constraints/func.sdc
+# Clock ECO on the extracted wires, with a checksum of its own scripts so
+# that a change to them reruns it alone
+CLOCK_ECO_INPUTS := flow/clock_eco.tcl flow/far_sinks.tcl
+
+$(ROUTE_DIR)/clock_eco_inputs.md5: $(CLOCK_ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(CLOCK_ECO_INPUTS) | cmp -s - $@ || md5sum $(CLOCK_ECO_INPUTS) > $@
+
+$(ROUTE_DIR)/nhr_clock_eco.odb: $(ROUTE_DIR)/nhr_detailed_route.spef $(ROUTE_DIR)/clock_eco_inputs.md5
+	rm -f $@
+	$(call route_step,clock_eco) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_clock_eco.spef: $(ROUTE_DIR)/nhr_clock_eco.odb
+	rm -f $@
+	$(call route_step,clock_eco_extract) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_hold_func.odb: $(ROUTE_DIR)/nhr_clock_eco.spef constraints/func.sdc
 	rm -f $@
 	$(call route_step,hold_func) || { rm -f $@; exit 1; }
 	@test -f $@

@@ -5,7 +5,7 @@ source $platform_dir/liberty_suppressions.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 set step $::env(ROUTE_STEP)
-set out_dir build/nhr/route
+set out_dir [expr {[info exists ::env(ROUTE_OUT)] ? $::env(ROUTE_OUT) : "build/nhr/route"}]
 file mkdir $out_dir
 
 proc load_corners {corners} {
@@ -259,6 +259,14 @@ switch $step {
     extract $out_dir/nhr_detailed_route.odb $out_dir/nhr_detailed_route.spef
   }
 
+  clock_eco {
+    source flow/clock_eco.tcl
+  }
+
+  clock_eco_extract {
+    extract $out_dir/nhr_clock_eco.odb $out_dir/nhr_clock_eco.spef
+  }
+
   hold_func {
     # Hold on the extracted wires
     # The global route's estimate left a few paths short of hold once the
@@ -268,13 +276,13 @@ switch $step {
     # the changed nets are routed once after both.
     set report $out_dir/hold_repair.rpt
     file delete $report
-    repair_routed_hold func $out_dir/nhr_detailed_route.odb $out_dir/nhr_detailed_route.spef $report
+    repair_routed_hold func $out_dir/nhr_clock_eco.odb $out_dir/nhr_clock_eco.spef $report
     write_db $out_dir/nhr_hold_func.odb
   }
 
   hold_shift {
     set report $out_dir/hold_repair.rpt
-    repair_routed_hold shift $out_dir/nhr_hold_func.odb $out_dir/nhr_detailed_route.spef $report
+    repair_routed_hold shift $out_dir/nhr_hold_func.odb $out_dir/nhr_clock_eco.spef $report
     detailed_route -output_drc $out_dir/route_drc_hold.rpt -droute_end_iter 64 -verbose 1
     set violations [check_antennas -report_file $out_dir/antenna_hold.rpt]
     note $report "antenna violations after routing again: $violations"
