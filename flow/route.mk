@@ -28,7 +28,8 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 cts: $(CTS_DIR)/nhr_cts.odb
 route: $(ROUTE_DIR)/nhr_route.spef $(ROUTE_TIMING)
 final: $(FINAL_DIR)/nhr_final.gds $(FINAL_DIR)/nhr_final.png
-views: $(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v $(VIEWS_DIR)/nhr.spef $(VIEWS_DIR)/nhr.gds \
+views: $(VIEWS_DIR)/nhr.gds $(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v $(VIEWS_DIR)/nhr.spef \
+  $(VIEWS_DIR)/nhr_pins.txt $(VIEWS_DIR)/nhr_scan_chains.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nhr_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
 
@@ -120,31 +121,47 @@ $(FINAL_DIR)/nhr_final.gds: $(FINAL_DIR)/nhr_final.odb
 	@tail -1 $(FINAL_DIR)/stream.log
 
 # Hand-off views
-# The timing models are written from a copy of the functional SDC without
-# its port driver, because write_timing_model would count that driver into
-# every arc from the clock port.
-$(VIEWS_DIR)/views.sdc: constraints/func.sdc
+# Each kind is written in an openroad session of its own (flow/views.tcl).
+$(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v $(VIEWS_DIR)/nhr_pins.txt &: $(FINAL_DIR)/nhr_final.odb flow/common.tcl flow/views.tcl
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	rm -f $(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v $(VIEWS_DIR)/nhr_pins.txt
+	VIEW=abstract $(OPENROAD) -log $(VIEWS_DIR)/abstract.log flow/views.tcl || \
+	  { rm -f $(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v $(VIEWS_DIR)/nhr_pins.txt; exit 1; }
+	@test -f $(VIEWS_DIR)/nhr.lef && test -f $(VIEWS_DIR)/nhr.v && test -f $(VIEWS_DIR)/nhr_pins.txt
 
-$(VIEWS_DIR)/nhr_%.lib: $(FINAL_DIR)/nhr_final.odb $(ROUTE_DIR)/nhr_route.spef $(VIEWS_DIR)/views.sdc flow/views.tcl
-	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/liberty_$*.log flow/views.tcl
+$(VIEWS_DIR)/nhr_scan_chains.txt: $(FINAL_DIR)/nhr_final.odb build/nhr/place/scan_chains.txt flow/common.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	VIEW=scan $(OPENROAD) -log $(VIEWS_DIR)/scan.log flow/views.tcl || { rm -f $@; exit 1; }
 	@test -f $@
 
-$(VIEWS_DIR)/nhr.lef $(VIEWS_DIR)/nhr.v &: $(FINAL_DIR)/nhr_final.odb flow/views.tcl
+# The mode's constraints with the sourced files and the reference pins
+# written out, so that they read without the project or the sign-off helper
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(FINAL_DIR)/nhr_final.odb $(ROUTE_DIR)/nhr_route.spef flow/common.tcl flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW=abstract $(OPENROAD) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
-	@test -f $(VIEWS_DIR)/nhr.lef && test -f $(VIEWS_DIR)/nhr.v
+	rm -f $@
+	VIEW=sdc VIEW_MODE=$* $(OPENROAD) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl || { rm -f $@; exit 1; }
+	@if grep -n '^[[:space:]]*source' $@; then echo "$@ sources a file"; rm -f $@; exit 1; fi
+
+$(VIEWS_DIR)/bist.sdc: constraints/func.sdc
+
+# The timing models are written from the functional view without its port
+# driver, because write_timing_model would count that driver into every arc
+# from the clock port.
+$(VIEWS_DIR)/views.sdc: $(VIEWS_DIR)/func.sdc
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -n set_driving_cell $@; then rm -f $@; exit 1; fi
+
+$(VIEWS_DIR)/nhr_%.lib: $(FINAL_DIR)/nhr_final.odb $(ROUTE_DIR)/nhr_route.spef $(VIEWS_DIR)/views.sdc flow/common.tcl flow/views.tcl
+	rm -f $@
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/liberty_$*.log flow/views.tcl || { rm -f $@; exit 1; }
+	@test -f $@
 
 $(VIEWS_DIR)/nhr.spef: $(ROUTE_DIR)/nhr_route.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/nhr.gds: $(FINAL_DIR)/nhr_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
