@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 # The netlist is written from the final database unless one is named here.
 SCAN_NETLIST ?=
 
-CHECKS := check-four-state check-scan-shift check-slvt check-clock-tree check-clock-drop check-final-floorplan
+CHECKS := check-four-state check-scan-shift check-slvt check-clock-tree check-clock-drop check-final-floorplan check-views
 
 .PHONY: checks $(CHECKS)
 
@@ -36,6 +36,11 @@ check-clock-drop: final
 check-final-floorplan: final
 	PLACE_ODB=$(FINAL_ODB) SCAN_CHAINS=build/nhr/place/scan_chains.txt \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Hand-off views read back in fresh openroad and sta sessions, as the chip
+# team would read them
+check-views: views
+	scripts/check_views.sh $(VIEWS_DIR)
 
 # No control output unknown after reset, in Icarus on the RTL
 check-four-state:
