@@ -1,71 +1,212 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``nhr`` eight times, once per packet pipe. The
-behaviour at the ports is specified in Trent-NHR interface; the floorplan and power grid are
-described in Trent-NHR plan.
-
-Clocks and resets
------------------
-
-``clk`` is tapped from the spine at the block's southwest corner and runs at 1.0 GHz. The
-specification holds the block's insertion delay to at most 350 ps and its skew to 80 ps, counting
-the macros' clock pins, so that neighbours on the spine can be balanced against it. ``reg_clk``
-runs at 250 MHz, asynchronous to ``clk``. It must not run slower than 125 MHz, because the core
-holds its reset flag for 32 core cycles, which covers the register domain's synchronizer round
-trip only down to that rate.
-
-Both resets may be asserted asynchronously and must last at least three cycles of their own
-clock. They are synchronized inside the block. The header editor must be reset with the core
-domain, since credits in flight are forgotten on both sides.
-
-Port timing
------------
-
-The constraints in ``constraints/`` are the block's budgets, measured from the mean clock
-arrival at the block's registers:
-
-=====================  ==============================  ====================
-Ports                  Outside the block               Modes
-=====================  ==============================  ====================
-``req_*``              400 ps                          func, bist
-``res_*``              500 ps                          func, bist
-``reg_*``              1.8 ns of the 4 ns period       func, bist
-other ports, shift     40% of the clock period         all
-=====================  ==============================  ====================
-
-Every port is driven by a BUFx2 and loaded with 4 fF in the constraints. The header editor must
-return each credit within 16 cycles of its result; the 48 credits cover the 22-cycle latency
-bound with that return time.
-
-Test
-----
-
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both resets held high.
-There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The library's scan flop has only an
-inverted output, so each flop inverts the data it passes on; the chain order, written by the
-placement stage, lists every flop so that a tester can account for it. Memory BIST is started and
-read through the register port (interface, Memory BIST) and needs no tester pins.
+``nhr`` is the next-hop resolver that the chip places eight times, once per packet pipe. It is a
+flat ASAP7 block of 185.112 x 221.130 um with ten SRAM macros, clocked at 1.0 GHz from the spine
+at its southwest corner. The behaviour at the ports is specified in Trent-NHR interface, and the
+floorplan, power grid and clock tree are described in Trent-NHR plan. Figures come from run 9
+(commit ``70105a6``) and from the views that ``make views`` wrote from its final database (run
+records, Hand-off views). The block is not signed off yet, and its open items are listed under
+Known limits.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the committed files and puts them in ``build/nhr/views``:
+``make views`` writes every view from the final database into ``build/nhr/views``, each kind in an
+openroad session of its own (``flow/views.tcl``). ``make check-views`` then reads them back as the
+chip team would (``scripts/check_views.sh``).
 
-==========================  ===========================================================
-File                        Contents
-==========================  ===========================================================
-``nhr.gds``                 layout, with the SRAMs as empty cells (the kit's macros ship
-                            no layout)
-``nhr.lef``                 abstract with pins and obstructions
-``nhr.v``                   scan-inserted netlist of the final database
-``nhr.spef``                extracted parasitics of the final database
-``nhr_SS.lib`` and others   timing model at SS, TT and FF, each written in a session of
-                            its own from constraints without a driving cell
-``func.sdc`` and others     constraints of the functional, shift and BIST modes
-==========================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
 
-The pin order follows the floorplan: requests on the west edge, results on the east edge, the
-register port, test and scan pins on the south edge, and ``clk`` and ``rst_n`` at the southwest
-corner. The timing models rest on the SRAMs' typical-only views with a 10% derate, so paths
-through the SRAMs are estimates.
+   * - File
+     - Contents
+     - Made by
+   * - ``nhr.gds``
+     - layout, with the SRAMs as empty cells (the kit's macros ship no layout)
+     - copy of the final GDS, streamed by KLayout
+   * - ``nhr.lef``
+     - abstract with signal pins on their edges, VDD and VSS as their M8 and M9 straps, and
+       obstructions over the whole core on M1 to M9
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M8 straps added from the database's
+       special wires, since the tool gives the supplies their M9 straps only
+   * - ``nhr.v``
+     - scan-inserted netlist, without fill and taps
+     - ``write_verilog`` of the final database
+   * - ``nhr.spef``
+     - extracted parasitics
+     - copy of the routed SPEF
+   * - ``nhr_SS.lib``, ``nhr_TT.lib``, ``nhr_FF.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF
+     - ``write_timing_model``, one corner a session, from ``func.sdc`` without its port driver
+   * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``
+     - constraints of the three modes, self-contained
+     - the mode's SDC read on the routed block at SS, TT and FF, with sourced files inlined and
+       reference pins written out
+   * - ``nhr_pins.txt``
+     - pin order
+     - from the database's block terminals
+   * - ``nhr_scan_chains.txt``
+     - scan chains
+     - traced from the database, SI to QN, and compared with the chains as stitched
+
+The timing models are written from the functional mode only, so scan shift and BIST are timed
+with the netlist, the SPEF and their SDC. The constraints need nothing from the project or the
+sign-off tools. Their port delays name the register clock pin nearest the mean arrival as
+``-reference_pin``, so they are meant for the block's netlist and not for the models. Read with
+the netlist and SPEF in sta at SS, they give +12.0 ps of setup slack in ``func``, +25.4 ps in
+``bist`` and +1,561 ps in ``shift``, against +12.0, +24.7 and +1,561 ps at sign-off.
+
+Pins
+----
+
+Every signal pin is one shape on the block's edge, 0.4 um deep and 0.024 um wide on M4 and M5 or
+0.032 um wide on M6 and M7. ``nhr_pins.txt`` lists each one with its edge, layer, centre and its
+order along the edge, counted from the edge's south or west end. There are no pins on the north
+edge.
+
+=====  ====  ==========  ================  ===============================================
+Edge   Pins  Layers      Span (um)         Ports
+=====  ====  ==========  ================  ===============================================
+west   142   M4, M6      y 3.0 to 93.3     ``req_*``, on M6 where they cross service bank 0
+south  114   M5, M7      x 3.0 to 114.9    ``clk`` and ``reg_clk`` on M7, and on M5 the
+                                           resets, ``reg_*``, ``scan_en``, ``test_mode``
+                                           and the scan pins
+east   480   M6          y 3.0 to 218.1    ``res_*``
+=====  ====  ==========  ================  ===============================================
+
+Clocks
+------
+
+``clk`` enters on M7 at x = 3.024 um on the south edge, next to the southwest corner, where the
+spine taps in. Its tree is the block's own, so the spine only has to deliver the edge to that pin in
+time with the neighbours. The chip balances its spine against the block's insertion delay, which is
+the latest clock arrival at a register or SRAM clock pin:
+
+======  ==================  ==================  =================
+Corner  Own clock check     Timing model        Skew (own check)
+======  ==================  ==================  =================
+SS      302.8 ps            292.9 ps            93.4 ps
+TT      242.4 ps            235.8 ps            74.3 ps
+FF      216.9 ps            212.4 ps            70.6 ps
+======  ==================  ==================  =================
+
+The own check (``make check-clock-tree``, run 9) reads the routed SPEF without derates. The model
+column is the clock tree path of ``clk`` in ``nhr_*.lib``, which a chip-level timer adds on its
+own. The limits are 350 ps of insertion and 80 ps of skew at every corner, so skew at SS is an
+open item (see Known limits).
+
+``reg_clk`` runs at 250 MHz, asynchronous to ``clk``, and enters on M7 at x = 6.032 um. It must not
+run slower than 125 MHz, because the core holds its reset flag for 32 core cycles, which covers
+the register domain's synchronizer round trip only down to that rate.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low, may be asserted
+asynchronously and must last at least three cycles of their own clock, with the clock running,
+because each is synchronized inside the block on both edges and then applied synchronously.
+
+At power-up both are held low with both clocks running, and they can be released in either order,
+since each domain handles a reset of the other (Trent-NHR interface, Resets). ``req_ready`` rises
+within four cycles after ``rst_n`` rises. Software should then wait until ``STATUS`` bit 0 reads 0
+before it commits an entry or starts BIST, because both complete with ``reg_err`` while the core's
+reset flag is up, which is at least 32 core cycles after ``rst_n`` rises. The header editor must be
+reset with the core domain, since credits in flight are forgotten on both sides. In scan shift
+both resets are held high.
+
+Port timing
+-----------
+
+The budgets below are the time outside the block, from the constraints in ``constraints/``, counted
+from the mean clock arrival at the block's registers. Every input may change right at that edge
+(``-min 0``). Every port is driven by a BUFx2 and loaded with 4 fF.
+
+============================================  =============  ===============  ===============
+Ports                                         Clock          func and bist    shift (100 MHz)
+============================================  =============  ===============  ===============
+``req_valid``, ``req_service``, ``req_key``   ``clk``        400 ps           4 ns
+``req_ready``                                 ``clk``        400 ps           4 ns
+``res_*`` results                             ``clk``        500 ps           4 ns
+``res_credit``                                ``clk``        500 ps           4 ns
+``reg_req``, ``reg_we``, ``reg_addr``,        ``reg_clk``    1.8 ns           4 ns on ``clk``
+``reg_wdata``
+``reg_ack``, ``reg_err``, ``reg_rdata``       ``reg_clk``    1.8 ns           4 ns on ``clk``
+``scan_in``, ``scan_en``, ``test_mode``       ``clk``        400 ps           ``scan_in`` 4 ns
+``scan_out``                                  ``clk``        400 ps           4 ns
+``rst_n``                                     ``clk``        400 ps           4 ns
+``reg_rst_n``                                 ``reg_clk``    1.8 ns           4 ns on ``clk``
+============================================  =============  ===============  ===============
+
+In shift every register is on ``clk``, so the register-port pins are timed on it too, and
+``scan_en`` and ``test_mode`` are held high. Each reset pin reaches only the first stage of its
+synchronizer in func and bist, where it is bounded to one cycle of its clock and has no hold
+check. The header editor must return each credit within 16
+cycles of its result, and the 48 credits cover the 22-cycle latency bound with that return time.
+
+The models time the ports against the ``clk`` pin rather than the mean arrival. With every port
+timed edge to edge against that pin, ``nhr_SS.lib`` reads 417.9 ps of setup slack and -210.2 ps of
+hold slack. The hold figure reflects the insertion delay seen from the pin, so the chip's registers
+that talk to the block must be clocked from the spine in balance with the block's own.
+
+Power
+-----
+
+Bumps sit over the block on a 50 um pitch, with centres at (25 + 50i, 25 + 50j) um from the block
+origin, VDD where i + j is even and VSS where it is odd. The block holds 16 of them, eight on each
+rail, at i and j from 0 to 3. Each bump lands on the M9 strap of its own net that runs through its
+footprint. The VDD straps are centred 1.8 um west of their bump's centre and the VSS straps 1.8 um
+east. Sign-off feeds the grid at three points on each of these straps, 6 um apart around the bump
+centre, and nowhere else. M8 and M9 carry only VDD and VSS, as 2.0 um strap pairs at a 12.5 um
+pitch (14 on M9, 17 on M8 for each net), and all of them are pins in ``nhr.lef``.
+
+In the power-virus workload run 9 drew 53.5 mW at TT (0.70 V), which is 76.4 mA a rail, or about
+9.6 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,
+it is 95.6 mA a rail and about 12 mA a bump. These figures are estimates, because 30.9 mW of them
+is SRAM power from the fakeram views (see Known limits). With the SRAMs at the 19 mW that their
+access rates give, the block would draw about 41.6 mW. The drop figures and the worst instances
+are in IR drop results.
+
+Test
+----
+
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both resets held high. The
+16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 316 or 317 flops each, 5,067 in all.
+``nhr_scan_chains.txt`` lists each chain's ports, length and flops in order from ``scan_in``. It is
+traced from the final database, through the port and hold buffers on the links, and checked
+against the order that placement stitched. The library's scan flop has only an inverted output,
+so each flop inverts the data that it passes on. No link between flops inverts in run 9, and the
+file marks any that would.
+
+Memory BIST needs no tester pins and runs through the register port. The registers are specified
+in Trent-NHR interface (Register port, Memory BIST). A run goes as follows:
+
+1. Write 1 to ``BIST_CONTROL`` (0x18) bit 0. The block stops accepting lookups, lets those already
+   accepted finish, and runs March C- on all ten macros at once.
+2. Poll ``BIST_STATUS`` (0x19) until bit 1 (done) is set, about 41,000 core cycles later. Bit 2
+   shows a pass, bits 13:4 a fail for each macro and bit 3 a run aborted by a core reset.
+3. On a fail, ``BIST_FAIL`` (0x1A) gives the first failing macro in bits 19:16 and its address in
+   bits 10:0. Macros 0 and 1 are the service banks, 2 and 3 the tunnel banks, 4 to 7 the
+   transport banks and 8 and 9 the adjacency banks.
+4. The tables now hold test patterns. Commit the entries again while lookups are still held, then
+   write 1 to ``BIST_CONTROL`` bit 1 to release lookups.
+
+A start while a commit is busy waits until the commit is done. A start while the core is in reset,
+and a release before BIST is done, complete with ``reg_err``.
+
+Known limits
+------------
+
+- The SRAMs have only typical timing views, so every corner uses them with a 10% derate. Paths
+  through the SRAMs, in the models as in the netlist timing, are estimates.
+- The fakeram Liberty views charge 2.84 mW to every instance whatever its access rate (2.98 to
+  3.12 mW for the tunnel banks). The block's power, the currents above and the drop are therefore
+  estimates, and high ones.
+- The GDS has empty SRAM cells, so the chip's DRC and LVS must treat them as black boxes by their
+  LEF, as the block's sign-off does.
+- ``nhr.v`` has no supply ports. The supplies are the LEF's VDD and VSS pins.
+- Run 9 is not signed off. Clock skew at SS is 93.4 ps against 80 ps, set by two SRAM clock chains
+  (the registers alone span 41.5 ps). Two BIST flops see 73.1 ps of clock slew at TT against
+  60 ps, and the drop at the clock cells is 16.0 mV with both rails added, against 11.2 mV. These
+  are to be fixed by an ECO, which will call for new views.
