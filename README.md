@@ -67,7 +67,8 @@ estimates. The runs are listed in [runs/runs.rst](runs/runs.rst), with a record 
   the fakeram Liberty views' own 2.84 mW; the drop figures are therefore high.
 - `make signoff` has not run from a clean checkout end to end; run 9 ran its stages one by one
   and two sessions were repeated from the saved database of the step before (runs/routing.rst).
-  `make views` has not run on run 9's database.
+  The views of run 9 were made by the recipes of `make views` with the earlier stages marked
+  done, and `scripts/check_views.sh` passed on them (run records, Hand-off views).
 
 ## RTL freeze
 
@@ -86,7 +87,8 @@ also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage, saved under `build/nhr/STAGE` |
-| `make views` | GDS, LEF, Liberty by corner, netlist, SPEF and constraints under `build/nhr/views` |
+| `make views` | GDS, LEF, Liberty by corner, netlist, SPEF, constraints, pin order and scan chains under `build/nhr/views` |
+| `make check-views` | the views read back in fresh openroad and sta sessions, as the chip team would |
 | `make signoff` | everything to GDS and the views, the whole `signoff run`, then the own checks; about 2.5 hours on 8 threads |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
