@@ -82,10 +82,24 @@ foreach inst [$block getInsts] {
     dict set heads $name 1
   }
 }
+# The tree already rehangs its far sinks, so here only those whose clock
+# slew at SS is near the limit move, and the others keep their arrival.
+# On the routed wires the slew at TT is about 0.95 times that at SS, and
+# the limit is 60 ps at TT.
+set slew_limit 55.0
+set slow {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    lappend slow [get_full_name $pin]
+  }
+}
+note $report "register clock pins above $slew_limit ps of slew at SS: [llength $slow]"
 source flow/far_sinks.tcl
 set changed_nets [dict create]
-foreach net [rehang_far_sinks $heads 40.0] {
-  dict set changed_nets [$net getName] $net
+if {[llength $slow]} {
+  foreach net [rehang_far_sinks $heads 40.0 $slow] {
+    dict set changed_nets [$net getName] $net
+  }
 }
 note $report "clock nets changed for far sinks: [dict size $changed_nets]"
 
@@ -94,7 +108,9 @@ note $report "clock nets changed for far sinks: [dict size $changed_nets]"
 # one gets pad buffers beside its last chain buffer, and a late one drops
 # its last chain buffer and takes the clock from the stage before.
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set pad_delay 15.0
+# A pad adds about 24 ps at SS on the routed wires (the first trial put five
+# on a chain 69 ps early and moved it 122 ps).
+set pad_delay 24.0
 set window_margin 5.0
 
 proc chain_driver {iterm} {

@@ -42,9 +42,10 @@ proc distance_um {a b} {
 # from its driver moves to the nearest leaf net of the same head whose
 # buffer is within half that distance. Where there is none, the far
 # registers of a net share a new buffer halfway along the wire, which also
-# delays them by about the leaf stage that they skipped. Returns the clock
-# nets that changed.
-proc rehang_far_sinks {heads limit} {
+# delays them by about the leaf stage that they skipped. Where only lists
+# clock pins by name, other registers stay. Returns the clock nets that
+# changed.
+proc rehang_far_sinks {heads limit {only {}}} {
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
@@ -71,6 +72,9 @@ proc rehang_far_sinks {heads limit} {
     set driver [$net getFirstOutput]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [distance_um $iterm $driver] > $limit} {
+        if {[llength $only] && "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $only} {
+          continue
+        }
         lappend far [list $iterm $net [tree_head $net $heads]]
       }
     }
