@@ -221,8 +221,9 @@ Power grid
 
 Bumps sit over the block on a 50 um pitch, centres at (25 + 50i, 25 + 50j) um from the block
 origin, VDD where i + j is even and VSS where it is odd. M9 (vertical) and M8 (horizontal) carry
-power only, as 2.0 um VDD and VSS strap pairs (the widest the layers allow) at a 12.5 um pitch,
-with one pair centred under every bump row and column. M7 (0.544 um at 5.4 um), M6 and M5
+power only, as 2.0 um VDD and VSS strap pairs (the widest the layers allow) at a 6.25 um pitch
+(1.125 um apart, the wide-metal spacing plus a little), with one pair centred under every bump
+row and column. M7 (0.544 um at 5.4 um), M6 and M5
 (2.7 um) carry the current down, M5 crosses every macro to reach its M4 supply pins, and M1 and
 M2 rails feed the rows. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch,
 since the default arrays break the via spacing and wide-metal rules.
@@ -230,6 +231,11 @@ since the default arrays break the via spacing and wide-metal rules.
 The first routed database had the local straps at twice these pitches and 1.6 um top straps,
 and dropped 16 mV even under a bump, so most of the drop was in the straps below M8. Its global
 route used only 11% of the tracks on M2 to M7, which left room to halve the local pitches.
+With those halved, run 9 still dropped 8 mV a rail, and scaling each layer's resistance on its
+database showed that M8 and M9 held most of it (a tenth of their resistance took the worst VDD
+drop from 7.89 to 2.76 mV, a tenth of the vias' only to 7.21 mV). Their pitch was then halved
+from 12.5 um. Since M8 and M9 carry no signals and the added vias to M7 land on its power straps,
+this takes no routing track.
 
 The static drop limit is 21 mV a rail at 1.25 times the virus power, so 16.8 mV (2.4%) at the
 virus power that sign-off simulates, and 14 mV at every clock buffer and clock gate, so 11.2 mV
@@ -267,11 +273,22 @@ The tree is built in this order:
    arrives more than one and a half pad delays early get pad buffers in front, one at a time in
    rounds until none is left. This takes the heads from 218 to 357 ps down to 306 to 340 ps at SS
    on the placement estimate without raising the latest.
-6. Every SRAM clock pin gets a chain of BUFx12f from the clock cell whose arrival, plus whole
-   stages of at most 50 um, comes nearest the middle of the registers' arrival window. The tree
-   builder would otherwise put the SRAMs and the gates on a macro tree of their own and clock the
-   flops 80 ps later. A chain that misses by more than 10 ps is rebuilt with its measured delay
-   per stage.
+6. The tree builder hangs a few outlying registers straight on an upper level of their tree, up
+   to 90 um from its buffer, and in run 9 one such wire broke the clock slew limit. A register
+   more than 40 um from its driver moves to a leaf of the same gate near it, or where there is
+   none, the far registers of that net share a new buffer halfway along the wire.
+7. Every SRAM clock pin gets a chain of BUFx12f from the clock cell whose arrival, plus whole
+   stages of at most 35 um, comes nearest the registers' mean arrival, with each stage counted as
+   2 ps so that a short chain wins a near tie. The tree builder would otherwise put the SRAMs and
+   the gates on a macro tree of their own and clock the flops 80 ps later. Each build is
+   measured, and a chain more than half a stage off is rebuilt from the same source with the
+   stage count its measured stage delay asks for, or from a later source where it would need
+   fewer stages than its length allows. The rounds end on a measurement.
+8. After detailed routing, a clock ECO measures every SRAM clock on the extracted wires against
+   the registers. One that arrives before the earliest register gets pad buffers after its
+   chain, one that arrives after the latest drops its last chain buffer where that brings it
+   nearer the mean, and any register with more than 55 ps of clock slew at SS is moved as in
+   step 6. The changed nets are routed again before the hold repair.
 
 Clock cells are kept out of the strips beside the macros' pin edges, where the hold buffers go
 and where SRAM read current peaks, and are locked while the repair buffers are legalized. Only

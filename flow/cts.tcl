@@ -494,7 +494,9 @@ proc remove_chain {iterm cells} {
 }
 
 # The source whose arrival plus whole stages comes nearest the target,
-# among those near enough for the stage span
+# among those near enough for the stage span. Every source lands within
+# half a stage of the target, so each stage counts as 2 ps of error, and a
+# short chain wins over a long one that is only a few ps closer.
 proc add_chain {iterm sources target stage_delay} {
   global stage_span
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -508,7 +510,7 @@ proc add_chain {iterm sources target stage_delay} {
     if {$stages < ceil($distance / $stage_span)} {
       continue
     }
-    set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
+    set error [expr {abs($arrival + $stages * $stage_delay - $target) + 2.0 * $stages}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $source $stages]
     }
@@ -571,13 +573,13 @@ for {set round 0} {1} {incr round} {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set measured [pin_arrival $pin]
     set per_stage [expr {($measured - $arrival) / $stages}]
-    set wanted [expr {max(1, $stages + int(round(($target - $measured) / $per_stage)))}]
+    set wanted [expr {$stages + int(round(($target - $measured) / $per_stage))}]
     puts [format "round %d: %-36s %2d stages from %5.1f ps, %4.1f ps per stage, arrives at %5.1f ps" \
             $round [[$iterm getInst] getName] $stages $arrival $per_stage $measured]
     if {$wanted != $stages} {
       incr misses
       if {$round < $chain_rounds} {
-        # A chain that would need stages longer than the span starts
+        # A chain that would need fewer stages than its span allows starts
         # again from a later source, chosen with its measured stage delay.
         remove_chain $iterm $cells
         if {$wanted >= [fewest_stages $iterm $source]} {
