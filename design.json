@@ -47,6 +47,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=commit_order",
       "+test=commit_burst",
       "+test=status",

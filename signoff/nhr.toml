@@ -66,18 +66,20 @@ text = ["default: begin"]
 reason = "the BIST state register holds only the five codes of its type after reset, so no input reaches the default arm of the state case"
 
 [power]
-workload = "test=workload"
-# Each bank's power is its access power times its access rate in the
-# workload: 2.5 mW for a service bank, 4.0 mW for a tunnel bank, 1.5 mW for
-# an adjacency bank and 0.75 mW for a transport bank. The fakeram Liberty
-# views already charge 2.84 mW per instance at this workload whatever the
-# macro (a constant internal power on the clock pin; 2.98 to 3.12 mW for
-# the tunnel banks with their wide outputs), and an entry must be above
-# zero. So the tunnel banks get the difference, and the others a token
-# 0.01 mW, which leaves the service banks 0.35 mW, the
-# adjacency banks 1.35 mW and the transport banks 2.1 mW each above the
-# specification's figure (11.8 mW in all).
-macro_mw = { fakeram7_2048x39 = 0.01, fakeram7_256x256 = 1.0, fakeram_256x64 = 0.01 }
+workload = "test=virus"
+# Each bank's power is its access power times its access rate in the virus
+# run (0.494 a cycle for the service, tunnel and adjacency banks, 0.247 for
+# the transport banks): 2.47 mW for a service bank, 3.95 mW for a tunnel
+# bank, 1.48 mW for an adjacency bank and 0.74 mW for a transport bank. The
+# fakeram Liberty views already charge about 2.85 mW per instance in this
+# run whatever the macro (2.70 mW of constant internal power on the clock
+# pin, 0.13 mW leakage and a little switching), and 3.04 and 3.23 mW for the
+# two tunnel banks, whose wide outputs switch more. An entry must be above
+# zero. So the tunnel banks get the difference to the lower of the two, and
+# the others a token 0.01 mW. That leaves the service banks 0.39 mW, the
+# adjacency banks 1.38 mW, the transport banks 2.12 mW and tunnel bank 1
+# 0.19 mW each above the specification's figure (12.2 mW in all).
+macro_mw = { fakeram7_2048x39 = 0.01, fakeram7_256x256 = 0.91, fakeram_256x64 = 0.01 }
 # Bumps sit on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from
 # the block origin, VDD where i + j is even. Each bump feeds the M9 strap of
 # its own net that runs through its footprint, on the strap's centre line,

@@ -170,6 +170,18 @@ module nhr_tb;
       return result;
     endfunction
 
+    // Valid and not punted, with the deepest stack and groups of two members or more
+    function entry_t full(int table_id);
+      int pushes[4] = '{1, 10, 2, 1};
+      entry_t result = entry(table_id);
+      result.valid = 1;
+      result.punt = 0;
+      result.push = pushes[table_id];
+      if (table_id == TUNNEL || table_id == TRANSPORT)
+        result.group = 1 + below(15);
+      return result;
+    endfunction
+
     // New contents for an entry, keeping its place in the walk
     function entry_t varied(int table_id, entry_t current);
       entry_t result = entry(table_id);
@@ -298,6 +310,7 @@ module nhr_tb;
   longint last_accept_edge;
   longint visible_slots;
   int status_count[4];
+  int forward_depths[16];
 
   bit core_in_reset;
   bit core_started;
@@ -341,6 +354,8 @@ module nhr_tb;
     logic [32*LABEL_SLOTS+30-1:0] bits = {res_stack, res_rewrite, res_port, res_depth, res_status};
     result_count++;
     status_count[res_status]++;
+    if (res_status == FORWARD)
+      forward_depths[res_depth]++;
     result_ones |= bits;
     result_zeros |= ~bits;
     if (fixed_latency < 0)
@@ -1033,7 +1048,7 @@ module nhr_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // workload: the power virus, and the throughput and latency figures
+  // workload: random tables, and the throughput and latency figures
 
   bit committing;
   bit committer_done;
@@ -1089,6 +1104,282 @@ module nhr_tb;
                        ~(read_ones[macro] & read_zeros[macro]) & width_mask(macro)));
     if ((result_ones & result_zeros) != '1)
       fail($sformatf("result bits that did not toggle: %0h", ~(result_ones & result_zeros)));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // virus: back-to-back lookups with full stacks and ECMP that flip the read data at every level
+
+  // Every lookup is followed by a partner whose complemented service index walks the complement of each
+  // entry, in another bank of each level, with nearly the complement of the key. Eight epochs with walks
+  // of their own swap the banks of the two faces and change the held bits, so that every bank sees every
+  // bit both ways.
+  localparam int VIRUS_EPOCHS = 8;
+  localparam int VIRUS_PAIRS = 500;
+  localparam int VIRUS_GROUP = 7;
+
+  // Valid, punt and push bits, the same in every entry
+  localparam int SHAPE_BITS[4] = '{3, 6, 4, 3};
+
+  typedef struct {
+    int table_id;
+    int index;
+  } owner_t;
+
+  owner_t virus_owners[$];
+  int virus_walked[4][$];
+  bit virus_taken[int];
+  logic [127:0] virus_keys[8][$];
+  logic [127:0] virus_partners[8][$];
+
+  // An entry and its complement differ in every bit above the push field except these. Held, they let
+  // the two words differ in every check bit (all but one at the service level) and in as many bits as
+  // two SEC-DED codewords can, which is always an even number.
+  function automatic logic [246:0] virus_held(int table_id);
+    logic [246:0] held = '0;
+    case (table_id)
+      SERVICE: held[3] = 1'b1;
+      TUNNEL: begin
+        held[231] = 1'b1;
+        held[235] = 1'b1;
+      end
+      TRANSPORT: begin
+        held[4] = 1'b1;
+        held[9] = 1'b1;
+      end
+      default: ;
+    endcase
+    return held;
+  endfunction
+
+  function automatic logic [246:0] virus_flips(int table_id);
+    logic [246:0] flips = '0;
+    for (int i = SHAPE_BITS[table_id]; i < DATA_BITS[table_id]; i++)
+      flips[i] = 1'b1;
+    return flips & ~virus_held(table_id);
+  endfunction
+
+  // The second four epochs set the held bits. The adjacency word holds only its parity bit, so there a
+  // reserved bit is set instead, which moves it.
+  function automatic logic [246:0] virus_data(int table_id, entry_t entry, int epoch);
+    logic [246:0] data = pack(table_id, entry);
+    logic [246:0] marks = virus_held(table_id);
+    if (table_id == ADJACENCY)
+      marks[47] = 1'b1;
+    return (epoch >= VIRUS_EPOCHS / 2) ? data | marks : data & ~marks;
+  endfunction
+
+  function automatic int virus_service(int epoch);
+    return 16 * (epoch + 1) + epoch % 2;
+  endfunction
+
+  function automatic int partner(int table_id, int index);
+    return TABLE_ENTRIES[table_id] - 1 - index;
+  endfunction
+
+  task automatic virus_load(int table_id, int index, logic [246:0] data);
+    model.preload(table_id, index, data);
+    virus_walked[table_id].push_back(index);
+    virus_taken[table_id * TABLE_ENTRIES[SERVICE] + index] = 1;
+  endtask
+
+  task automatic virus_pair(int table_id, int index, logic [246:0] data);
+    virus_load(table_id, index, data);
+    virus_load(table_id, partner(table_id, index), data ^ virus_flips(table_id));
+  endtask
+
+  // Every member of a group holds the same entry, and every member of the partner group its complement,
+  // so the member picked does not change the data
+  task automatic virus_group(int table_id, int base, logic [246:0] data);
+    for (int member = 0; member <= VIRUS_GROUP; member++)
+      virus_load(table_id, base + member, data);
+    for (int member = 0; member <= 15 - VIRUS_GROUP; member++)
+      virus_load(table_id, partner(table_id, base) + member, data ^ virus_flips(table_id));
+  endtask
+
+  // Epoch e: service bank e[0] and tunnel bank e[1] for the first lookup of each pair, adjacency bank
+  // e[0] ^ e[1], and walks and held bits of their own for e[2]
+  task automatic virus_tables();
+    entry_t base[4];
+    for (int table_id = 0; table_id < 4; table_id++) begin
+      for (int index = 0; index < TABLE_ENTRIES[table_id]; index++)
+        model.preload_entry(table_id, index, stimulus.full(table_id));
+      base[table_id] = stimulus.full(table_id);
+    end
+    base[TUNNEL].group = VIRUS_GROUP;
+    base[TRANSPORT].group = VIRUS_GROUP;
+
+    for (int half = 0; half < 2; half++) begin
+      int epoch = half * VIRUS_EPOCHS / 2;
+      int tunnel = 16 + 32 * half;
+      int transport = 64 + 64 * half;
+      int adjacency = 64 + 64 * half;
+      entry_t entry;
+      for (int face = 0; face < 4; face++) begin
+        entry = base[SERVICE];
+        entry.pointer = tunnel + face / 2;
+        virus_pair(SERVICE, virus_service(epoch + face), virus_data(SERVICE, entry, epoch));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        entry = base[TUNNEL];
+        entry.pointer = transport;
+        virus_pair(TUNNEL, tunnel + bank, virus_data(TUNNEL, entry, epoch));
+        virus_owners.push_back('{TUNNEL, tunnel + bank});
+        virus_owners.push_back('{TUNNEL, partner(TUNNEL, tunnel + bank)});
+      end
+      entry = base[TRANSPORT];
+      entry.pointer = adjacency;
+      virus_group(TRANSPORT, transport, virus_data(TRANSPORT, entry, epoch));
+      virus_owners.push_back('{TRANSPORT, transport});
+      virus_owners.push_back('{TRANSPORT, partner(TRANSPORT, transport)});
+      virus_group(ADJACENCY, adjacency, virus_data(ADJACENCY, base[ADJACENCY], epoch));
+    end
+  endtask
+
+  // The complement of a key, with its low 16 bits changed until it reaches transport bank + 2 and the
+  // other adjacency bank. The complement alone cannot, because its hash is the key's hash XOR a constant.
+  function automatic logic [127:0] virus_partner(logic [127:0] key, int transport_bank, int adjacency_bank);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      logic [127:0] other = ~key ^ 128'(stimulus.next() & 64'hFFFF);
+      logic [31:0] hash = crc32c(other);
+      int transport = (int'(hash[7:0]) * (16 - VIRUS_GROUP)) >> 8;
+      int adjacency = (int'(hash[15:8]) * (16 - VIRUS_GROUP)) >> 8;
+      if ((3 + transport) % 4 == (transport_bank + 2) % 4 && (1 + adjacency) % 2 != adjacency_bank)
+        return other;
+    end
+    fail("bench: no partner key found");
+    return ~key;
+  endfunction
+
+  // Keys binned by the transport bank (0 to 3) and adjacency bank (0 or 1) that they reach, each with its partner
+  task automatic virus_key_pool();
+    int filled = 0;
+    while (filled < 8) begin
+      logic [127:0] key = stimulus.key();
+      logic [31:0] hash = crc32c(key);
+      int transport = (int'(hash[7:0]) * (VIRUS_GROUP + 1)) >> 8;
+      int adjacency = (int'(hash[15:8]) * (VIRUS_GROUP + 1)) >> 8;
+      int bin = 2 * (transport % 4) + adjacency % 2;
+      if (virus_keys[bin].size() < 16) begin
+        virus_keys[bin].push_back(key);
+        virus_partners[bin].push_back(virus_partner(key, transport % 4, adjacency % 2));
+        if (virus_keys[bin].size() == 16)
+          filled++;
+      end
+    end
+  endtask
+
+  task automatic test_virus();
+    localparam int LOOKUPS = 2 * VIRUS_EPOCHS * VIRUS_PAIRS;
+    longint counts_before[MACROS];
+    longint window;
+    longint slots;
+    real mpps;
+    real toggled;
+    real compared;
+    logic [32*LABEL_SLOTS+30-1:0] fixed_result;
+    watchdog_ns = 40000;
+    credit_mode = CREDIT_LIMIT;
+    bring_up();
+    virus_tables();
+    virus_key_pool();
+
+    // Commits rewrite walked entries as they are, or other entries with new full ones
+    committing = 1;
+    committer_done = 0;
+    fork
+      begin
+        while (committing) begin
+          int table_id = stimulus.below(4);
+          int index = virus_walked[table_id][stimulus.below(virus_walked[table_id].size())];
+          if (stimulus.below(2) == 0) begin
+            registers.commit(table_id, index, entry_at(table_id, index));
+          end else begin
+            do
+              index = stimulus.below(TABLE_ENTRIES[table_id]);
+            while (virus_taken.exists(table_id * TABLE_ENTRIES[SERVICE] + index));
+            registers.commit(table_id, index, stimulus.full(table_id));
+          end
+        end
+        committer_done = 1;
+      end
+    join_none
+
+    // Transport banks 0 to 3 in turn for the first lookup of each pair, and two banks on for its partner
+    foreach (counts_before[macro])
+      counts_before[macro] = enable_counts[macro];
+    for (int epoch = 0; epoch < VIRUS_EPOCHS; epoch++) begin
+      int adjacency_bank = (epoch ^ (epoch >> 1)) % 2;
+      for (int pair = 0; pair < VIRUS_PAIRS; pair++) begin
+        int bin = 2 * (pair % 4) + adjacency_bank;
+        int choice = stimulus.below(virus_keys[bin].size());
+        lookup(virus_service(epoch), virus_keys[bin][choice]);
+        lookup(partner(SERVICE, virus_service(epoch)), virus_partners[bin][choice]);
+      end
+    end
+    wait (accepted_count == LOOKUPS);
+    window = last_accept_edge - first_accept_edge + 1;
+    slots = visible_slots;
+    mpps = 1000.0 * real'(accepted_count) / real'(window);
+    committing = 0;
+    wait (committer_done);
+    drain();
+
+    toggled = 0.0;
+    compared = 0.0;
+    for (int level = 0; level < 4; level++) begin
+      toggled += real'(level_toggles[level]);
+      compared += real'(level_compared_bits[level]);
+    end
+    $display("FIGURE virus_lookup_mpps %0.1f", mpps);
+    $display("FIGURE virus_latency_cycles %0d", worst_latency);
+    for (int macro = 0; macro < MACROS; macro++)
+      $display("FIGURE virus_sram_access_rate_%s %0.3f", MACRO_NAMES[macro].substr(2, MACRO_NAMES[macro].len() - 1),
+               real'(enable_counts[macro] - counts_before[macro]) / real'(window));
+    $display("FIGURE virus_read_toggle_rate %0.3f", toggled / compared);
+
+    if (mpps < 893.0)
+      fail($sformatf("%0.1f lookups per microsecond, below 893", mpps));
+    if (worst_latency > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles, above %0d", worst_latency, LATENCY_BOUND));
+    if (slots < 20)
+      fail($sformatf("only %0d commit slots among the lookups", slots));
+
+    // Full stacks only
+    if (result_count != LOOKUPS || forward_depths[MAX_LABELS] != result_count)
+      fail($sformatf("%0d of %0d results forwarded with %0d labels", forward_depths[MAX_LABELS], result_count,
+                     MAX_LABELS));
+
+    // Every bank read, and groups of two members or more with more than one member read
+    for (int macro = 0; macro < MACROS; macro++)
+      if (read_counts[macro] == 0)
+        fail($sformatf("no lookup read macro %0d (%s)", macro, MACRO_NAMES[macro]));
+    foreach (virus_owners[n]) begin
+      entry_t owner = entry_at(virus_owners[n].table_id, virus_owners[n].index);
+      int members_read = 0;
+      for (int member = 0; member <= owner.group; member++) begin
+        int macro;
+        int address;
+        place(virus_owners[n].table_id + 1, owner.pointer + member, macro, address);
+        if (read_places.exists(fault_key(macro, address)))
+          members_read++;
+      end
+      if (owner.group == 0 || members_read < 2)
+        fail($sformatf("%s %0d: group of %0d members, %0d of them read", table_name(virus_owners[n].table_id),
+                       virus_owners[n].index, owner.group + 1, members_read));
+    end
+
+    // Every bit above the push field toggled in the read data, every result bit but status, depth and S
+    for (int macro = 0; macro < MACROS; macro++) begin
+      logic [255:0] still = width_mask(macro) & ~((256'd1 << SHAPE_BITS[MACRO_LEVEL[macro]]) - 256'd1) &
+                            ~(read_ones[macro] & read_zeros[macro]);
+      if (still != '0)
+        fail($sformatf("read data of macro %0d did not toggle in bits %064h", macro, still));
+    end
+    fixed_result = 'h3F;
+    for (int j = 0; j < LABEL_SLOTS; j++)
+      fixed_result[30 + 32 * j + 8] = 1'b1;
+    if ((result_ones & result_zeros | fixed_result) != '1)
+      fail($sformatf("result bits that did not toggle: %0h", ~(result_ones & result_zeros | fixed_result)));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2022,6 +2313,7 @@ module nhr_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "virus": test_virus();
       "commit_order": test_commit_order();
       "commit_burst": test_commit_burst();
       "status": test_status();
@@ -2076,6 +2368,7 @@ module nhr_tb;
     last_accept_edge = -1;
     visible_slots = 0;
     status_count = '{0, 0, 0, 0};
+    forward_depths = '{default: 0};
     core_in_reset = 1;
     core_started = 0;
     core_rise_seen = 0;

@@ -13,6 +13,7 @@ package nhr_tb_pkg;
 
   localparam int MACRO_WIDTH[MACROS] = '{39, 39, 256, 256, 64, 64, 64, 64, 64, 64};
   localparam int MACRO_DEPTH[MACROS] = '{2048, 2048, 256, 256, 256, 256, 256, 256, 256, 256};
+  localparam int MACRO_LEVEL[MACROS] = '{0, 0, 1, 1, 2, 2, 2, 2, 3, 3};
 
   // Stored words
   logic [255:0] ram_words[MACROS][MAX_DEPTH];
@@ -27,9 +28,16 @@ package nhr_tb_pkg;
   realtime enable_times[MACROS][$];
   longint enable_counts[MACROS];
 
-  // Read data bits seen high and low
+  // Reads, as against the old word that a write reads out: bits seen high and low, count, addresses
+  // read, and bits changed from one read of a level to the next
   logic [255:0] read_ones[MACROS];
   logic [255:0] read_zeros[MACROS];
+  longint read_counts[MACROS];
+  bit read_places[int];
+  logic [255:0] last_level_word[4];
+  longint level_reads[4];
+  longint level_toggles[4];
+  longint level_compared_bits[4];
 
   int model_errors;
   int models_found;
@@ -67,10 +75,11 @@ package nhr_tb_pkg;
     return (MACRO_WIDTH[macro] == 256) ? '1 : ((256'd1 << MACRO_WIDTH[macro]) - 256'd1);
   endfunction
 
-  // A read applies the flips and stuck bits of that word
-  function automatic logic [255:0] ram_read(int macro, int address);
+  // A read applies the flips and stuck bits of that word. A write also reads the old word out.
+  function automatic logic [255:0] ram_read(int macro, int address, bit write = 0);
     logic [255:0] word;
     int key;
+    int level;
     if (macro < 0)
       return 'x;
     key = fault_key(macro, address);
@@ -80,8 +89,19 @@ package nhr_tb_pkg;
     if (stuck_masks.exists(key))
       word = (word & ~stuck_masks[key]) | (stuck_values[key] & stuck_masks[key]);
     word &= width_mask(macro);
-    read_ones[macro] |= word;
-    read_zeros[macro] |= ~word & width_mask(macro);
+    if (!write) begin
+      read_ones[macro] |= word;
+      read_zeros[macro] |= ~word & width_mask(macro);
+      level = MACRO_LEVEL[macro];
+      read_counts[macro]++;
+      read_places[key] = 1;
+      if (level_reads[level] != 0) begin
+        level_toggles[level] += $countones(word ^ last_level_word[level]);
+        level_compared_bits[level] += MACRO_WIDTH[macro];
+      end
+      last_level_word[level] = word;
+      level_reads[level]++;
+    end
     return word;
   endfunction
 
@@ -142,10 +162,18 @@ package nhr_tb_pkg;
     record_enables = 0;
     model_errors = 0;
     models_found = 0;
+    read_places.delete();
     for (int macro = 0; macro < MACROS; macro++) begin
       enable_counts[macro] = 0;
       read_ones[macro] = '0;
       read_zeros[macro] = '0;
+      read_counts[macro] = 0;
+    end
+    for (int level = 0; level < 4; level++) begin
+      last_level_word[level] = '0;
+      level_reads[level] = 0;
+      level_toggles[level] = 0;
+      level_compared_bits[level] = 0;
     end
   endfunction
 

@@ -23,7 +23,7 @@ module fakeram7_2048x39 (
       registered = 1;
     end
     if (ce_in) begin
-      rd_out <= 39'(nhr_tb_pkg::ram_read(macro, int'(addr_in)));
+      rd_out <= 39'(nhr_tb_pkg::ram_read(macro, int'(addr_in), we_in));
       if (we_in)
         nhr_tb_pkg::ram_write(macro, int'(addr_in), 256'(wd_in));
       nhr_tb_pkg::note_enable(macro);
