@@ -70,8 +70,10 @@ transport  4 x fakeram_256x64     1,024    0.25 a cycle a bank 0.75 mW a bank
 adjacency  2 x fakeram_256x64     512      0.5 a cycle a bank  1.5 mW a bank
 =========  =====================  =======  ==================  =================
 
-The rates are those of the workload, which spreads lookups evenly over the banks; the power is
-the access power of the requirements (5, 8 and 3 mW) times the rate, 19 mW for all ten macros.
+The rates are those of the power virus (``virus``), which alternates the banks of every level
+from one lookup to the next: 0.494 a cycle for a service, tunnel or adjacency bank and 0.247 for
+a transport bank. The power is the access power of the requirements (5, 8 and 3 mW) times the
+rate, 18.8 mW for all ten macros.
 
 Updates and ordering
 --------------------
@@ -239,7 +241,9 @@ this takes no routing track.
 
 The static drop limit is 21 mV a rail at 1.25 times the virus power, so 16.8 mV (2.4%) at the
 virus power that sign-off simulates, and 14 mV at every clock buffer and clock gate, so 11.2 mV
-(1.6%) there. The macros draw 19 mW at the workload's access rates (see Tables).
+(1.6%) there. The macros draw 18.8 mW at the virus's access rates (see Tables), but sign-off
+charges them 31 mW, because the fakeram Liberty views carry about 2.85 mW an instance of clock
+pin power whatever the access rate, and an entry of its own must be above zero.
 
 Clocks
 ------
@@ -308,7 +312,10 @@ Verification
 ------------
 
 The testbench is written from the interface specification, with the reference model as its
-scoreboard. Its runs are ``workload`` (the power virus and the throughput and latency figures),
+scoreboard. Its runs are ``workload`` (a sustained realistic workload for the throughput and
+latency figures), ``virus`` (the power virus: every lookup walks all four levels with 14 labels
+and ECMP at the tunnel and transport levels, consecutive lookups read complementary entries in
+other banks, and commits are interleaved; sign-off takes the power activity from it),
 ``commit_order``, ``commit_burst``, ``status``, ``credits``, ``core_reset``, ``register_reset``,
 ``bist_pass``, ``bist_fail``, ``ecc`` and ``registers``. The design review table names the run
 that covers each finding. Scan shift through every chain and the four-state reset run are
