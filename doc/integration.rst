@@ -156,10 +156,12 @@ Power
 Bumps sit over the block on a 50 um pitch, with centres at (25 + 50i, 25 + 50j) um from the block
 origin, VDD where i + j is even and VSS where it is odd. The block holds 16 of them, eight on each
 rail, at i and j from 0 to 3. Each bump lands on the M9 strap of its own net that runs through its
-footprint. The VDD straps are centred 1.56 um west of their bump's centre and the VSS straps
-1.56 um east. Sign-off feeds the grid at three points on each of these straps, 6 um apart around
-the bump centre, and nowhere else. M8 and M9 carry only VDD and VSS, as 2.0 um strap pairs at a
-6.25 um pitch, and all of them are pins in ``nhr.lef``.
+footprint. The block takes a bump pad to be 20 um square, and the chip must make it at least
+that, so that three M9 straps of the bump's own net lie wholly under it: the one centred 1.56 um
+from the bump centre (west for VDD, east for VSS) and those 6.25 um either side. Sign-off feeds
+the grid at three points on each of these straps, 6 um apart, and nowhere else. M8 and M9 carry
+only VDD and VSS, as 2.0 um strap pairs at a 6.25 um pitch, and all of them are pins in
+``nhr.lef``.
 
 In the power-virus workload run 9 drew 53.5 mW at TT (0.70 V), which is 76.4 mA a rail, or about
 9.6 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,

@@ -237,7 +237,9 @@ With those halved, run 9 still dropped 8 mV a rail, and scaling each layer's res
 database showed that M8 and M9 held most of it (a tenth of their resistance took the worst VDD
 drop from 7.89 to 2.76 mV, a tenth of the vias' only to 7.21 mV). Their pitch was then halved
 from 12.5 um. Since M8 and M9 carry no signals and the added vias to M7 land on its power straps,
-this takes no routing track.
+this takes no routing track. Sign-off feeds each bump at the three straps of its net that lie
+under its pad, which the block takes as 20 um square; the chip must make its bump pads at least
+that.
 
 The static drop limit is 21 mV a rail at 1.25 times the virus power, so 16.8 mV (2.4%) at the
 virus power that sign-off simulates, and 14 mV at every clock buffer and clock gate, so 11.2 mV

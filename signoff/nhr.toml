@@ -81,27 +81,61 @@ workload = "test=virus"
 # 0.19 mW each above the specification's figure (12.2 mW in all).
 macro_mw = { fakeram7_2048x39 = 0.01, fakeram7_256x256 = 0.91, fakeram_256x64 = 0.01 }
 # Bumps sit on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from
-# the block origin, VDD where i + j is even. Each bump feeds the M9 strap of
-# its own net that runs through its footprint, on the strap's centre line,
-# 1.56 um west of the bump centre for VDD and 1.56 um east for VSS, at three
-# points 6 um apart.
+# the block origin, VDD where i + j is even. A bump pad is taken as 20 um
+# square (two fifths of the pitch), and the chip must make it at least that.
+# The M9 straps run in VDD and VSS pairs at 6.25 um, with the pair centred on
+# the bump, so three straps of the bump's own net lie wholly under its pad:
+# the one 1.56 um from the centre (west for VDD, east for VSS) and those
+# 6.25 um either side of it. Each is fed at three points 6 um apart.
 sources.VDD = [
+  ["M9", 17.188, 19.0], ["M9", 17.188, 25.0], ["M9", 17.188, 31.0],
   ["M9", 23.438, 19.0], ["M9", 23.438, 25.0], ["M9", 23.438, 31.0],
+  ["M9", 29.688, 19.0], ["M9", 29.688, 25.0], ["M9", 29.688, 31.0],
+  ["M9", 17.188, 119.0], ["M9", 17.188, 125.0], ["M9", 17.188, 131.0],
   ["M9", 23.438, 119.0], ["M9", 23.438, 125.0], ["M9", 23.438, 131.0],
+  ["M9", 29.688, 119.0], ["M9", 29.688, 125.0], ["M9", 29.688, 131.0],
+  ["M9", 67.188, 69.0], ["M9", 67.188, 75.0], ["M9", 67.188, 81.0],
   ["M9", 73.438, 69.0], ["M9", 73.438, 75.0], ["M9", 73.438, 81.0],
+  ["M9", 79.688, 69.0], ["M9", 79.688, 75.0], ["M9", 79.688, 81.0],
+  ["M9", 67.188, 169.0], ["M9", 67.188, 175.0], ["M9", 67.188, 181.0],
   ["M9", 73.438, 169.0], ["M9", 73.438, 175.0], ["M9", 73.438, 181.0],
+  ["M9", 79.688, 169.0], ["M9", 79.688, 175.0], ["M9", 79.688, 181.0],
+  ["M9", 117.188, 19.0], ["M9", 117.188, 25.0], ["M9", 117.188, 31.0],
   ["M9", 123.438, 19.0], ["M9", 123.438, 25.0], ["M9", 123.438, 31.0],
+  ["M9", 129.688, 19.0], ["M9", 129.688, 25.0], ["M9", 129.688, 31.0],
+  ["M9", 117.188, 119.0], ["M9", 117.188, 125.0], ["M9", 117.188, 131.0],
   ["M9", 123.438, 119.0], ["M9", 123.438, 125.0], ["M9", 123.438, 131.0],
+  ["M9", 129.688, 119.0], ["M9", 129.688, 125.0], ["M9", 129.688, 131.0],
+  ["M9", 167.188, 69.0], ["M9", 167.188, 75.0], ["M9", 167.188, 81.0],
   ["M9", 173.438, 69.0], ["M9", 173.438, 75.0], ["M9", 173.438, 81.0],
+  ["M9", 179.688, 69.0], ["M9", 179.688, 75.0], ["M9", 179.688, 81.0],
+  ["M9", 167.188, 169.0], ["M9", 167.188, 175.0], ["M9", 167.188, 181.0],
   ["M9", 173.438, 169.0], ["M9", 173.438, 175.0], ["M9", 173.438, 181.0],
+  ["M9", 179.688, 169.0], ["M9", 179.688, 175.0], ["M9", 179.688, 181.0],
 ]
 sources.VSS = [
-  ["M9", 26.563, 69.0], ["M9", 26.563, 75.0], ["M9", 26.563, 81.0],
-  ["M9", 26.563, 169.0], ["M9", 26.563, 175.0], ["M9", 26.563, 181.0],
-  ["M9", 76.563, 19.0], ["M9", 76.563, 25.0], ["M9", 76.563, 31.0],
-  ["M9", 76.563, 119.0], ["M9", 76.563, 125.0], ["M9", 76.563, 131.0],
-  ["M9", 126.563, 69.0], ["M9", 126.563, 75.0], ["M9", 126.563, 81.0],
-  ["M9", 126.563, 169.0], ["M9", 126.563, 175.0], ["M9", 126.563, 181.0],
-  ["M9", 176.563, 19.0], ["M9", 176.563, 25.0], ["M9", 176.563, 31.0],
-  ["M9", 176.563, 119.0], ["M9", 176.563, 125.0], ["M9", 176.563, 131.0],
+  ["M9", 20.312, 69.0], ["M9", 20.312, 75.0], ["M9", 20.312, 81.0],
+  ["M9", 26.562, 69.0], ["M9", 26.562, 75.0], ["M9", 26.562, 81.0],
+  ["M9", 32.812, 69.0], ["M9", 32.812, 75.0], ["M9", 32.812, 81.0],
+  ["M9", 20.312, 169.0], ["M9", 20.312, 175.0], ["M9", 20.312, 181.0],
+  ["M9", 26.562, 169.0], ["M9", 26.562, 175.0], ["M9", 26.562, 181.0],
+  ["M9", 32.812, 169.0], ["M9", 32.812, 175.0], ["M9", 32.812, 181.0],
+  ["M9", 70.312, 19.0], ["M9", 70.312, 25.0], ["M9", 70.312, 31.0],
+  ["M9", 76.562, 19.0], ["M9", 76.562, 25.0], ["M9", 76.562, 31.0],
+  ["M9", 82.812, 19.0], ["M9", 82.812, 25.0], ["M9", 82.812, 31.0],
+  ["M9", 70.312, 119.0], ["M9", 70.312, 125.0], ["M9", 70.312, 131.0],
+  ["M9", 76.562, 119.0], ["M9", 76.562, 125.0], ["M9", 76.562, 131.0],
+  ["M9", 82.812, 119.0], ["M9", 82.812, 125.0], ["M9", 82.812, 131.0],
+  ["M9", 120.312, 69.0], ["M9", 120.312, 75.0], ["M9", 120.312, 81.0],
+  ["M9", 126.562, 69.0], ["M9", 126.562, 75.0], ["M9", 126.562, 81.0],
+  ["M9", 132.812, 69.0], ["M9", 132.812, 75.0], ["M9", 132.812, 81.0],
+  ["M9", 120.312, 169.0], ["M9", 120.312, 175.0], ["M9", 120.312, 181.0],
+  ["M9", 126.562, 169.0], ["M9", 126.562, 175.0], ["M9", 126.562, 181.0],
+  ["M9", 132.812, 169.0], ["M9", 132.812, 175.0], ["M9", 132.812, 181.0],
+  ["M9", 170.312, 19.0], ["M9", 170.312, 25.0], ["M9", 170.312, 31.0],
+  ["M9", 176.562, 19.0], ["M9", 176.562, 25.0], ["M9", 176.562, 31.0],
+  ["M9", 182.812, 19.0], ["M9", 182.812, 25.0], ["M9", 182.812, 31.0],
+  ["M9", 170.312, 119.0], ["M9", 170.312, 125.0], ["M9", 170.312, 131.0],
+  ["M9", 176.562, 119.0], ["M9", 176.562, 125.0], ["M9", 176.562, 131.0],
+  ["M9", 182.812, 119.0], ["M9", 182.812, 125.0], ["M9", 182.812, 131.0],
 ]
