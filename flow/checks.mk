@@ -8,10 +8,12 @@ FINAL_SPEF ?= build/nhr/route/nhr_route.spef
 SIGNOFF_RUN ?= build/signoff/nhr
 PYTHON_EXE ?= python3
 
-# The netlist is written from the final database unless one is named here.
+# The netlists of the scan shift and BIST runs are written from the final
+# database unless one is named here.
 SCAN_NETLIST ?=
+BIST_NETLIST ?=
 
-CHECKS := check-four-state check-scan-shift check-slvt check-clock-tree check-clock-drop check-final-floorplan
+CHECKS := check-four-state check-scan-shift check-bist-netlist check-slvt check-clock-tree check-clock-drop check-final-floorplan
 
 .PHONY: checks $(CHECKS)
 
@@ -19,6 +21,11 @@ checks: $(CHECKS)
 
 check-scan-shift: final
 	scripts/scan_shift.sh $(if $(SCAN_NETLIST),-n $(SCAN_NETLIST)) -o build/scan_shift $(FINAL_ODB)
+
+# Memory BIST on the final netlist, clean and with one stuck bit, each run
+# followed by the reload and the release to lookups
+check-bist-netlist: final
+	scripts/bist_netlist.sh $(if $(BIST_NETLIST),-n $(BIST_NETLIST)) -j $(THREADS) -o build/bist_netlist $(FINAL_ODB)
 
 check-slvt: final
 	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/slvt_share.tcl
