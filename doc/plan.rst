@@ -296,3 +296,6 @@ scoreboard. Its runs are ``workload`` (the power virus and the throughput and la
 ``bist_pass``, ``bist_fail``, ``ecc`` and ``registers``. The design review table names the run
 that covers each finding. Scan shift through every chain and the four-state reset run are
 separate scripts, because the bench runs in Verilator, which has two states.
+Memory BIST is also run on the final netlist with the kit's cell models, once clean and once
+with a stuck bit in one macro, and each run ends with a reload by commits and the release to
+lookups (``make check-bist-netlist``).

@@ -29,4 +29,5 @@ flow's own routed timing (hold at FF, with the shift mode at -32.5 ps), and runs
 the whole ``signoff run``, worst over the three modes (TNS is the setup misses' total).
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
-the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs).
+the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), netlist_sim.rst
+(scan shift and memory BIST on run 9's final netlist).

@@ -1,0 +1,103 @@
+Scan shift and memory BIST on the final netlist
+===============================================
+
+Both simulations run on the netlist that OpenROAD writes from run 9's final database
+(``build/nhr/final/nhr_final.odb``, 27,556 cells and ten macros). Scan shift is
+``make check-scan-shift`` (``scripts/scan_shift.sh``, Icarus Verilog 13.0). Memory BIST is
+``make check-bist-netlist`` (``scripts/bist_netlist.sh``, Verilator 5.046), which runs the bench
+``tests/cases/bist_netlist_tb.sv`` twice from one build.
+
+Settings
+--------
+
+Both runs are zero-delay, and no SDF is annotated. The cells are the kit's RVT Verilog models,
+copied for the LVT and SLVT names, and the macros in the BIST runs are the models in
+``tb/models``, which write the whole word. The only delay is 100 ps on every flop and latch
+output. The clock tree's buffers have no delay, so without it a flop behind a deeper branch
+takes the new bit of the flop before it. Verilator did exactly that on two kit flops in a small
+test, where Icarus happened to give the old bit. The flow writes no SDF, Verilator reads none,
+and Icarus drops the kit flops' conditional clock-to-output paths (``sorry: ifnone with an
+edge-sensitive path is not supported``), so delays would have been partial at best. Timing is
+left to static timing in sign-off.
+
+The BIST runs use Verilator because Icarus cannot compile the SRAM models' package
+(``nhr_tb_pkg``): it rejects unpacked array parameters, associative arrays, arrays of queues and
+package functions called as statements. The Verilator build uses ``--timing``, ``-O1`` and
+``--output-split-cfuncs 1000``, because the default ``-Os`` build had not compiled its first unit after
+13 minutes, and a ``-O0`` build ran at 93 ns of simulated time per second (7.5 minutes a run).
+
+In BIST ``test_mode`` and ``scan_en`` are low. The register port's clock passes the test clock
+mux, which synthesis made from an AO21 (``reg_clk & !test_mode | clk & test_mode``), so its kit
+model is the Liberty function. The 17 clock gates are ICGx4_ASAP7_75t_SL. The kit model opens a
+latch on ENA or SE while CLK is low and gives GCLK = CLK and the latch, which is the Liberty
+statetable and ``state_function : "CLK & IQ"``. The script checks both texts for every clock gate
+in the netlist before it builds.
+
+Runs
+----
+
+The bench resets both domains, reads ``ID``, starts BIST through the register port and polls
+``BIST_STATUS`` every 256 core cycles. After BIST it offers one lookup, reloads four chains of
+entries (service 256 to 259, tunnel 64 to 67, transport 512 to 515, adjacency 288 to 291, which
+touch every bank) and one invalid service entry by commits, and checks that the lookup waits for
+the release. It then checks seven results against values written by hand from the entry formats
+(Trent-NHR interface, Entries): five forwards of depth 5 and one miss. In the fault run bit
+40 of transport bank 1 (macro 5) reads 1 at address 33.
+
+======================  =====================  ============  ============  =========  =========
+Run                     Expected               BIST_STATUS   BIST_FAIL     Lookups    Wall time
+======================  =====================  ============  ============  =========  =========
+scan shift              16 chains shift        n/a           n/a           n/a        4 min 34 s
+BIST, no fault          done, pass             00000006      00000000      7 correct  91 s
+BIST, stuck bit         done, fail macro 5     00000202      80050021      7 correct  79 s
+======================  =====================  ============  ============  =========  =========
+
+The BIST runs share one build of 6 to 7.5 minutes on three threads and run side by side. The
+whole check took 7 min 55 s, and 8 min 57 s when it was run again through make on the shared
+machine. The lines::
+
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts)
+    BIST_STATUS 00000006 after 41036 core cycles
+    MEMORY BIST PASS (no fault: BIST_STATUS 00000006, BIST_FAIL 00000000, 7 lookups after the release)
+    BIST_STATUS 00000202 after 41036 core cycles
+    MEMORY BIST PASS (stuck-at-1 on bit 40 of macro 5 at address 33: BIST_STATUS 00000202,
+        BIST_FAIL 80050021, 7 lookups after the release)
+
+The 41,036 cycles count from the start write to the poll that saw done, against 40,960 cycles of
+march on the 2,048-word service banks.
+
+The check seen to fail
+----------------------
+
+Two copies of the netlist break one macro's compare in the BIST controller, made with the sed
+scripts in ``tests/cases``: ``bist_compare_always_fails.sed`` ties the D pin of macro 9's
+mismatch flop high, and ``bist_compare_never_fails.sed`` ties macro 5's low. Each was given as
+``BIST_NETLIST``, and ``make check-bist-netlist`` failed. With macro 9 always failing, both
+runs failed::
+
+    ERROR 41123000 ns: BIST_STATUS 00002002, expected 00000006
+    ERROR 41131000 ns: BIST_FAIL 80090000, expected 00000000
+    MEMORY BIST FAIL (no fault: 2 errors)
+    ERROR 41123000 ns: BIST_STATUS 00002202, expected 00000202
+    ERROR 41131000 ns: BIST_FAIL 80090000, expected 80050021
+    MEMORY BIST FAIL (stuck-at-1 on bit 40 of macro 5 at address 33: 2 errors)
+
+With macro 5 never failing, the clean run passed and the fault run failed::
+
+    ERROR 41123000 ns: BIST_STATUS 00000006, expected 00000202
+    ERROR 41131000 ns: BIST_FAIL 00000000, expected 80050021
+    MEMORY BIST FAIL (stuck-at-1 on bit 40 of macro 5 at address 33: 2 errors)
+
+The script also fails when a tool, the database or a tb/models model is missing, when Verilator
+cannot build, when a run passes its time-out, or when a run prints no pass line.
+
+Not covered
+-----------
+
+- No delays: glitches on the gated clocks and the test clock mux, and every timing question, are
+  left to static timing.
+- The fault is a stuck cell on the SRAM model's read at one address of one macro. Stuck pins,
+  coupling faults and faults in the other nine macros were not run.
+- Scan capture and the BIST runs in shift mode were not simulated.
+- The sign-off command's own gate-level runs of the bench (``bist_pass`` and ``bist_fail`` among
+  them) use cells built from Liberty. These runs use the kit's Verilog models instead.

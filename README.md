@@ -41,6 +41,7 @@ power and ir were run again alone (`--only power,ir`) on the same database and p
 | Drop at clock buffers and gates | 11.2 mV at the virus power (14 mV at 1.25 times) | **16.0 mV** (miss) with both rails added; 7.65 and 8.36 mV a rail | run 9, `make check-clock-drop` |
 | SLVT share | at most 32% of cells | 15.0% routed, 18.5% synthesized | run 9, `make check-slvt` |
 | Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops, all shift on the final netlist | run 9, `make check-scan-shift` |
+| Memory BIST | passes in simulation on the final netlist | done and pass on all ten macros; with a stuck bit in transport bank 1, fail on that macro alone and its address; lookups correct after the reload (zero delay) | run 9, `make check-bist-netlist` |
 | Aspect ratio, utilization at start | 1.0 to 1.2, 50% | 1.2 (180.8 x 216.8 um core), 50.0% at the floorplan, 53.2% routed | run 9 |
 | Signals on M1 to M7 | no signal above M7 | M2 to M7, global route overflow 0 | run 9 |
 | DRC, LVS | no class of error beyond a stock block's | 0 DRC violations (118,426 markers in the 16 rules that stock blocks break, not judged), LVS pass | run 9 sign-off |
@@ -90,5 +91,6 @@ also needs Debian's `rumur`.
 | `make signoff` | everything to GDS and the views, the whole `signoff run`, then the own checks; about 2.5 hours on 8 threads |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
+| `make check-scan-shift`, `make check-bist-netlist` | scan shift (Icarus) and memory BIST (Verilator) on the final netlist, without delays |
 
 `THREADS` (default 8) is pinned so that runs repeat.
