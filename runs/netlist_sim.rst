@@ -48,20 +48,19 @@ the release. It then checks seven results against values written by hand from th
 Run                     Expected               BIST_STATUS   BIST_FAIL     Lookups    Wall time
 ======================  =====================  ============  ============  =========  =========
 scan shift              16 chains shift        n/a           n/a           n/a        4 min 34 s
-BIST, no fault          done, pass             00000006      00000000      7 correct  91 s
-BIST, stuck bit         done, fail macro 5     00000202      80050021      7 correct  79 s
+BIST, no fault          done, pass             00000006      00000000      7 correct  85 s
+BIST, stuck bit         done, fail macro 5     00000202      80050021      7 correct  94 s
 ======================  =====================  ============  ============  =========  =========
 
-The BIST runs share one build of 6 to 7.5 minutes on three threads and run side by side. The
-whole check took 7 min 55 s, and 8 min 57 s when it was run again through make on the shared
-machine. The lines::
+The BIST runs share one build of 6 to 7.5 minutes on three threads and run side by side, so
+``make check-bist-netlist THREADS=3`` took 9 min 7 s on the shared machine (7 min 55 s in an
+earlier run of the script alone). The lines::
 
     SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts)
     BIST_STATUS 00000006 after 41036 core cycles
     MEMORY BIST PASS (no fault: BIST_STATUS 00000006, BIST_FAIL 00000000, 7 lookups after the release)
     BIST_STATUS 00000202 after 41036 core cycles
-    MEMORY BIST PASS (stuck-at-1 on bit 40 of macro 5 at address 33: BIST_STATUS 00000202,
-        BIST_FAIL 80050021, 7 lookups after the release)
+    MEMORY BIST PASS (stuck-at-1 on bit 40 of macro 5 at address 33: BIST_STATUS 00000202, BIST_FAIL 80050021, 7 lookups after the release)
 
 The 41,036 cycles count from the start write to the poll that saw done, against 40,960 cycles of
 march on the 2,048-word service banks.
@@ -75,17 +74,17 @@ mismatch flop high, and ``bist_compare_never_fails.sed`` ties macro 5's low. Eac
 ``BIST_NETLIST``, and ``make check-bist-netlist`` failed. With macro 9 always failing, both
 runs failed::
 
-    ERROR 41123000 ns: BIST_STATUS 00002002, expected 00000006
-    ERROR 41131000 ns: BIST_FAIL 80090000, expected 00000000
+    ERROR 41123 ns: BIST_STATUS 00002002, expected 00000006
+    ERROR 41131 ns: BIST_FAIL 80090000, expected 00000000
     MEMORY BIST FAIL (no fault: 2 errors)
-    ERROR 41123000 ns: BIST_STATUS 00002202, expected 00000202
-    ERROR 41131000 ns: BIST_FAIL 80090000, expected 80050021
+    ERROR 41123 ns: BIST_STATUS 00002202, expected 00000202
+    ERROR 41131 ns: BIST_FAIL 80090000, expected 80050021
     MEMORY BIST FAIL (stuck-at-1 on bit 40 of macro 5 at address 33: 2 errors)
 
 With macro 5 never failing, the clean run passed and the fault run failed::
 
-    ERROR 41123000 ns: BIST_STATUS 00000006, expected 00000202
-    ERROR 41131000 ns: BIST_FAIL 00000000, expected 80050021
+    ERROR 41123 ns: BIST_STATUS 00000006, expected 00000202
+    ERROR 41131 ns: BIST_FAIL 00000000, expected 80050021
     MEMORY BIST FAIL (stuck-at-1 on bit 40 of macro 5 at address 33: 2 errors)
 
 The script also fails when a tool, the database or a tb/models model is missing, when Verilator

@@ -37,6 +37,7 @@ for tool in openroad verilator timeout; do
 done
 [ -f "$database" ] || fail "no database $database"
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -n "$runs" ] || fail "no run given"
 for run in $runs; do
   case $run in
     clean | fault) ;;

@@ -106,7 +106,7 @@ module bist_netlist_tb;
   function automatic void error(string text);
     errors++;
     if (errors <= 20)
-      $display("ERROR %0t ns: %s", $time, text);
+      $display("ERROR %0d ns: %s", $time, text);
   endfunction
 
   task automatic give_up(string text);
