@@ -322,3 +322,6 @@ other banks, and commits are interleaved; sign-off takes the power activity from
 ``bist_pass``, ``bist_fail``, ``ecc`` and ``registers``. The design review table names the run
 that covers each finding. Scan shift through every chain and the four-state reset run are
 separate scripts, because the bench runs in Verilator, which has two states.
+Memory BIST is also run on the final netlist with the kit's cell models, once clean and once
+with a stuck bit in one macro, and each run ends with a reload by commits and the release to
+lookups (``make check-bist-netlist``).

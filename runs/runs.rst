@@ -30,4 +30,5 @@ the whole ``signoff run``, worst over the three modes (TNS is the setup misses' 
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
-hand-off views of run 9 and how they read back).
+hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
+run 9's final netlist), closure.rst (runs 10 and 11).
