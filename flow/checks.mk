@@ -4,7 +4,6 @@
 # database, so it follows the sign-off run.
 
 FINAL_ODB ?= build/nhr/final/nhr_final.odb
-FINAL_SPEF ?= build/nhr/route/nhr_route.spef
 SIGNOFF_RUN ?= build/signoff/nhr
 PYTHON_EXE ?= python3
 
@@ -30,10 +29,13 @@ check-bist-netlist: final
 check-slvt: final
 	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/slvt_share.tcl
 
-# ASAP7 has one set of extraction rules, so the routed SPEF serves every corner.
-check-clock-tree: final route
-	ODB=$(FINAL_ODB) SPEF_SS=$(FINAL_SPEF) SPEF_TT=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF) \
-	  openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
+# The clock check reads the parasitics of the sign-off run, so it follows
+# that run. The flow's own extraction leaves out the cut resistances, which
+# the technology LEF does not give, and read transport bank 0's SRAM clock
+# 60 ps early in run 10.
+check-clock-tree: final
+	ODB=$(FINAL_ODB) SPEF_SS=$(SIGNOFF_RUN)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_RUN)/parasitics/TT.spef \
+	  SPEF_FF=$(SIGNOFF_RUN)/parasitics/FF.spef openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
 
 check-clock-drop: final
 	$(PYTHON_EXE) scripts/clock_drop.py --odb $(FINAL_ODB) --run $(SIGNOFF_RUN)
