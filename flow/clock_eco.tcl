@@ -148,9 +148,17 @@ foreach iterm $sram_pins {
   } elseif {$arrival > $latest - $window_margin} {
     # The last chain buffer goes, and the pin takes the clock from the one
     # before it, which saves a stage but lengthens the last wire. More than
-    # one stage is never dropped, since the wire would break the slew limit.
+    # one stage is never dropped, since the wire would break the slew limit,
+    # and a chain of one stage is left alone: its SRAM pin (25 fF) would
+    # land on a register leaf, as it did in run 10, where two of them took
+    # a BUFx8 leaf to 86 ps of slew at TT.
     set last [chain_driver $iterm]
     set input [$last findITerm A]
+    set before [[$input getNet] getFirstOutput]
+    if {$before eq "NULL" || ![string match clk_chain_* [[$before getInst] getName]]} {
+      note $report [format "%-36s late at %.1f ps, left as it is (a chain of one stage)" $name $arrival]
+      continue
+    }
     set wire [expr {$arrival - [clock_arrival [iterm_name [$last findITerm Y]]]}]
     set estimate [expr {[clock_arrival [iterm_name $input]] + $wire}]
     if {abs($estimate - $mean) >= abs($arrival - $mean)} {
