@@ -42,7 +42,7 @@ signoff:
 	$(MAKE) final views
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/nhr || { status=1; failed="signoff"; }; \
-	for check in $(CHECKS) drop-map ir-results; do \
+	for check in $(CHECKS) drop-map ir-results pictures; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	elapsed=$$(( $$(date +%s) - $$(cat build/signoff_started) )); \

@@ -186,3 +186,11 @@ $(VIEWS_DIR)/nhr.gds: $(FINAL_DIR)/nhr_final.gds
 
 .PHONY: FORCE
 FORCE:
+
+# Pictures for the run records: the final layout with its cell density and
+# clock nets, and the congestion estimate over the global route
+.PHONY: pictures
+pictures: $(FINAL_DIR)/nhr_final.odb
+	openroad -exit -no_init -threads 1 -log $(FINAL_DIR)/pictures.log flow/pictures.tcl
+	openroad -exit -no_init -threads 1 -log $(ROUTE_DIR)/congestion.log flow/congestion.tcl
+	@test -f $(FINAL_DIR)/nhr_layout.png && test -f $(ROUTE_DIR)/nhr_congestion.png

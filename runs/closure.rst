@@ -1,0 +1,132 @@
+Closure: drop, skew and slew (runs 10 and 11)
+=============================================
+
+Run 9 left three misses: 16.0 mV at the clock cells against 11.2 mV with both rails added, 93.4 ps
+of clock skew at SS against 80 ps, and 73.1 ps of clock slew at TT on one pin against 60 ps. This
+record covers the fixes, the power virus that now sets the currents, run 10 (the fixes rebuilt
+from the floorplan on the cached build) and run 11 (one ``make signoff`` from a clean checkout).
+
+Where the drop came from
+------------------------
+
+The drop solver that sign-off runs was rerun on run 9's database with the resistance of some
+layers cut to a tenth, everything else as sign-off had it (VDD, the old workload's power)::
+
+    as signed off                                 7.89 mV
+    M8, M9 and V8, V9 at a tenth                  2.66 mV
+    M8 and M9 at a tenth                          2.76 mV
+    V7, V8 and V9 at a tenth                      7.21 mV
+    M7 to M9 and V7 to V9 at a tenth              2.43 mV
+    M5 to M9 and V5 to V9 at a tenth              2.25 mV
+
+So about 5 of the 8 mV were in the M8 and M9 straps themselves, not in the vias or the local
+straps. The worst clock cells lie between x = 135 and 152 um and y = 95 and 120 um, in the middle
+of the square of bumps at x = 125 and 175 um and y = 75 and 125 um, 27 to 44 um from the nearest
+bump of each rail, where the current of the east logic from both sides meets (drop_map_run9.png).
+The nearest SRAMs are tunnel bank 1, whose pin edge is about 40 um west, and the transport
+column, about 35 um east. Sign-off puts each macro's current at its own supply pins, so the SRAM
+current reaches these cells only through the top straps.
+
+The top straps were already as wide as M8 and M9 allow (2.0 um), so their pitch was halved to
+6.25 um, at 1.125 um spacing (the wide-metal rule wants 1.0 um). The pairs stay centred on the
+bump rows and columns. On run 9's database, with the grid rebuilt and everything else kept:
+
+================================  ==========  ==========  =================
+Case                              VDD worst   VSS worst   Clock cells, sum
+================================  ==========  ==========  =================
+Run 9 grid, workload power        7.89 mV     8.56 mV     16.0 mV
+6.25 um top pitch, workload       4.54 mV     4.72 mV     8.9 mV
+6.25 um top pitch, virus power    5.73 mV     5.87 mV     11.3 mV
+Same, three straps fed a bump     4.43 mV     4.60 mV     8.6 mV
+================================  ==========  ==========  =================
+
+M8 and M9 carry no signals, and the added vias from M7 land on M7's power straps, so the denser
+top grid takes no routing track from the result or tunnel buses.
+
+The virus raised the power from 53.5 to 60.9 mW on run 9's database (below), which took the
+clock cells back over the limit with one strap fed at each bump. Each bump's pad is now taken as
+20 um square, which the chip must provide, and sign-off feeds the three straps of the bump's net
+that lie wholly under it instead of one. That is a change of the feed model, not of the grid,
+and it is stated as a condition in the integration notes.
+
+The power virus
+---------------
+
+The power run is now ``virus``: every entry valid, 14 labels on every lookup, groups of 8 and 9
+members at both ECMP levels, and each lookup followed by one that reads the complementary entries
+in other banks, with commits interleaved. Its SRAM access rates are 0.494 a cycle for the
+service, tunnel and adjacency banks and 0.247 for the transport banks, and its read data toggle
+at 0.946 against 0.490 in ``workload``. On run 9's database (``signoff run --only power,ir``):
+
+==================  ===============  ==============
+Group               workload (mW)    virus (mW)
+==================  ===============  ==============
+SRAMs               30.9             31.0
+Clock network       8.2              8.2
+Registers           8.6              12.2
+Logic               5.8              9.4
+Total               53.5             60.9
+==================  ===============  ==============
+
+The SRAM row is what sign-off charges: the fakeram Liberty views' own 2.85 mW an instance plus
+the entries in ``[power] macro_mw``, against 18.8 mW from the specification's access figures at
+these rates. Every drop figure in this record carries that excess.
+
+Clock skew and slew
+-------------------
+
+Run 9's SRAM chain rounds ended on a rebuild that was never measured, and transport bank 1's
+chain, rebuilt last, came out 42 ps early on the routed wires. The chains now aim at the
+registers' mean, each build is measured, a rebuild keeps its source, and the loop ends on a
+measurement. A trial of that version on run 9's placement chose chains of 12 to 14 stages from
+the trunk where a short one came within a few ps, so each stage now counts 2 ps in the choice.
+
+The slew miss was not a hold buffer. The tree builder had hung u_core.u_bist.expected_even_q_reg
+straight on an upper-level net of the ungated tree, 91 um from its BUFx16f, and ten
+accept_index registers likewise 59 to 81 um from theirs (73.1 and 62.9 ps at TT). The tree now
+moves any register more than 40 um from its driver to a nearby leaf of the same gate, or puts the
+far registers of a net on a new buffer halfway along the wire.
+
+A clock ECO after detailed routing measures each SRAM clock on the extracted wires. A trial on run
+9's routed database put five pad buffers in transport bank 1's chain, which had arrived at
+209.4 ps, and dropped the last buffer of two late chains; the skew at SS went from 93.4 to 77.9
+ps, but the pads took 24 ps each against the 15 ps assumed, and the far-sink moves at that stage
+made ten registers 20 ps late. The pads are now sized at 24 ps, and the ECO moves only registers
+whose clock slew is near the limit.
+
+Run 10
+------
+
+Run 10 rebuilt the block from the floorplan on the cached build, with the new grid, the measured
+chain rounds (without the 2 ps a stage yet), the far-sink step and the clock ECO (commits
+``98c7371`` to ``1bad7a8``). At the tree, registers and SRAMs spanned 276.9 to 330.8 ps at SS on
+the placement estimate, with setup at +20.9 ps and hold at +9.6 ps. Global route used 12.19% of
+the tracks (run 9: 12.2%) with no overflow, so the denser top grid cost no routing. The detailed
+router ended with 0 violations.
+
+The clock ECO found no register with more than 55 ps of clock slew and moved no far sink. It
+took the last buffer off the chains of both adjacency banks, which it measured 3 and 15 ps past
+the latest register::
+
+    registers on extracted wires at SS: 245.6 to 297.1 ps, mean 277.2 ps
+    u_core.u_adjacency_bank0.u_ram/clk   late at 300.4 ps: last chain buffer dropped, about 279.1 ps
+    u_core.u_adjacency_bank1.u_ram/clk   late at 312.1 ps: last chain buffer dropped, about 289.2 ps
+
+Both chains had a single stage, so both SRAM clock pins (25 fF each) landed on the register leaf
+that fed the chains, a BUFx8, and the whole ``signoff run`` read the clock slew limit broken there::
+
+    fail slew/func/TT: 86.116 ps (at most 60), u_core.u_bist.mismatch_q[6]_reg/CLK; 7 of 5067 pins over
+
+The ECO now leaves a chain of one stage alone (``f3f4eba``). Everything else in the run passed
+but ``record``, which compares with run 9's figures: slack 54 of 54 (setup +5.3 ps at func SS,
+hold +5.0 ps at FF), ir (4.85 mV, 0.69%, at 61.2 mW), drc, lvs, gatesim, equiv, crossings and
+electrical. The worst setup path runs from ``u_core.bist_active_reg`` through the BIST write-data
+select into tunnel bank 0, whose clock came through a 12-stage chain from the first trunk buffer,
+so the two clocks shared almost nothing and the reconvergence credit was 6.2 ps.
+
+The own clock check read 69.7 ps of skew on the flow's SPEF and 62.8 ps on the one the sign-off
+run extracted. The flow's extraction gives the cuts no resistance, since the technology LEF has
+none, and it put transport bank 0's clock at 213.3 ps against 273.1 ps on sign-off's. The check
+now reads sign-off's parasitics. The clock ECO and the routed hold repair still measure on the
+flow's own SPEF, which is a known weakness (see Open). The clock-cell drop read 9.35 mV with both
+rails added, against 11.2 mV.
