@@ -86,12 +86,16 @@ def parse_rates(path):
 
 # The run's own figures come first, then the bench logs of the run, and a
 # file named on the command line only when the run has neither.
-def access_rates(report, folder, rates_file):
-    prefix = "bench_sram_access_rate_"
+# The power run's rates carry its name (bench_virus_sram_access_rate_...),
+# except for the workload run, whose lines have no prefix.
+def access_rates(report, folder, rates_file, bench_run):
+    prefix = f"bench_{bench_run}_sram_access_rate_"
+    if bench_run == "workload":
+        prefix = "bench_sram_access_rate_"
     found = {name.removeprefix(prefix): float(value) for name, value in report.get("figures", {}).items()
              if name.startswith(prefix)}
     if found:
-        return found, "the figures of the run's report.json"
+        return found, f"the figures {prefix}* of the run's report.json"
 
     logs = {}
     for log in sorted(glob.glob(os.path.join(folder, "bench", "**", "*.log"), recursive=True)):
@@ -196,7 +200,8 @@ def results(arguments):
         raise InputError(f"{include or arguments.config} has no [limits] ir_drop_pct")
 
     # Inputs, and their agreement with the run
-    rates, rate_source = access_rates(report, run, arguments.rates)
+    bench_run = power["workload"].removeprefix("test=")
+    rates, rate_source = access_rates(report, run, arguments.rates, bench_run)
     instances = read_instances(run)
     rails = drop_map.read_rails(run, arguments.vdd)
     drop_map.check_database(report, arguments.odb)
@@ -302,7 +307,7 @@ def results(arguments):
                        "``[power] macro_mw`` adds to every instance of that macro. The specification takes each "
                        f"access as {listing(f'{value:g} mW for {master}' for master, value in ACCESS_MW.items())}, "
                        "spread over the macro, so a macro's own figure is that power times its access rate. "
-                       f"The rates are the testbench's counts in the workload, taken from {rate_source}.")
+                       f"The rates are the testbench's counts in the run {bench_run}, taken from {rate_source}.")
     rows = []
     sums = numpy.zeros(4)
     for name, master, key in macros:
