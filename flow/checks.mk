@@ -30,9 +30,8 @@ check-slvt: final
 	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/slvt_share.tcl
 
 # The clock check reads the parasitics of the sign-off run, so it follows
-# that run. The flow's own extraction leaves out the cut resistances, which
-# the technology LEF does not give, and read transport bank 0's SRAM clock
-# 60 ps early in run 10.
+# that run and always matches the database it judged. The routed SPEF is
+# made by make route, not make final, and in run 10 the check read run 9's.
 check-clock-tree: final
 	ODB=$(FINAL_ODB) SPEF_SS=$(SIGNOFF_RUN)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_RUN)/parasitics/TT.spef \
 	  SPEF_FF=$(SIGNOFF_RUN)/parasitics/FF.spef openroad -exit -no_init -threads 1 scripts/clock_tree.tcl

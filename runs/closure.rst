@@ -124,9 +124,72 @@ electrical. The worst setup path runs from ``u_core.bist_active_reg`` through th
 select into tunnel bank 0, whose clock came through a 12-stage chain from the first trunk buffer,
 so the two clocks shared almost nothing and the reconvergence credit was 6.2 ps.
 
-The own clock check read 69.7 ps of skew on the flow's SPEF and 62.8 ps on the one the sign-off
-run extracted. The flow's extraction gives the cuts no resistance, since the technology LEF has
-none, and it put transport bank 0's clock at 213.3 ps against 273.1 ps on sign-off's. The check
-now reads sign-off's parasitics. The clock ECO and the routed hold repair still measure on the
-flow's own SPEF, which is a known weakness (see Open). The clock-cell drop read 9.35 mV with both
-rails added, against 11.2 mV.
+The own clock check first read 69.7 ps of skew, with transport bank 0's clock at 213.3 ps, and
+62.8 ps on the parasitics that the sign-off run extracted, with that clock at 273.1 ps. The SPEF
+that the check read was run 9's: ``make final`` does not rebuild the routed SPEF, which only
+``make route`` makes, and the run had been made with ``make final``. The check now reads the
+sign-off run's parasitics, which always belong to the database it judged. The clock-cell drop read
+9.35 mV with both rails added, against 11.2 mV.
+
+Run 11
+------
+
+Run 11 is one ``make signoff THREADS=8`` from a clean checkout of commit ``35a55ee`` with an
+empty build folder: synthesis to GDS, the views, the whole ``signoff run`` and the own checks, in
+2 h 13 min. It carries the chain choice with 2 ps a stage, and its clock ECO ran before the guard
+on one-stage chains (``f3f4eba``), which would have made no difference, since the only chain it
+shortened (adjacency bank 0) had two stages.
+
+At the tree, registers and SRAMs spanned 268.0 to 322.5 ps at SS on the placement estimate, setup
++20.4 ps and hold +9.5 ps. Global route used 12.15% of the tracks with no overflow and left setup
+at +5.5 ps after repair; the detailed router ended with 0 violations. The clock ECO::
+
+    registers on extracted wires at SS: 240.5 to 296.0 ps, mean 277.6 ps
+    register clock pins above 55.0 ps of slew at SS: 0
+    u_core.u_adjacency_bank0.u_ram/clk   late at 291.1 ps: last chain buffer dropped, about 271.5 ps
+
+Hold repair on the extracted wires changed 48 cells in the functional mode and 590 in scan shift
+(2,925 nets routed again, 0 router violations).
+
+The ``signoff run`` inside ``make signoff`` passed every check but two::
+
+    FAIL  clocks       21 of 22 items passed
+          fail pending/slew/*/TT: nothing fails under the pending row nhr:clocks:slew/*/TT: remove the row
+    FAIL  record       24 of 27 items passed
+          fail power_mw: 60.835, recorded as 53.549 (within 1.07)
+
+The slew miss was gone (28.9 ps at TT), so its pending row went, and the figures had moved with
+the virus, so they were recorded again by a second whole ``signoff run --record`` on the same
+database (see below). The own checks in ``make signoff`` all passed: the four-state reset run,
+scan shift through the 16 chains, the SLVT share (14.9%), the clock check (56.6 ps of skew at SS
+on the flow's SPEF), the clock-cell drop (9.36 mV), the floorplan check (24 items) and the views
+read back. The memory BIST on the netlist and the pictures were added to ``make signoff`` after
+``35a55ee``; they ran on run 11's database from the checkout of ``2cc34fb`` with the final
+database marked done (``make -o build/nhr/final/nhr_final.odb``), as did the clock check on
+sign-off's parasitics. That check read 56.6 ps of skew at SS, 52.3 at TT and 52.4 at FF, and
+297.3 ps of insertion at SS, the same as on the routed SPEF, which ``make signoff`` had rebuilt.
+
+==========================  ====================  ======================  ======================
+Figure                      Run 9                 Run 10                  Run 11
+==========================  ====================  ======================  ======================
+Setup, func SS              +12.0 ps              +5.3 ps                 +21.9 ps
+Hold, func FF               +4.7 ps               +5.0 ps                 +5.1 ps
+Hold, shift FF              +3.9 ps               +5.0 ps                 +1.4 ps
+Clock slew, TT              73.1 ps, 2 pins       86.1 ps, 7 pins         28.9 ps
+Clock skew at SS (own)      93.4 ps               62.8 ps                 56.6 ps
+Clock-cell drop, summed     16.0 mV (workload)    9.35 mV (virus)         9.36 mV (virus)
+Worst rail drop             8.56 mV (1.22%)       4.85 mV (0.69%)         4.85 mV (0.69%)
+Power                       53.5 mW (workload)    61.2 mW (virus)         60.8 mW (virus)
+Global route usage          12.2%                 12.19%                  12.15%
+Routed cells                27,556                27,645                  27,657
+Wire length                 281,152 um            281,149 um              280,551 um
+==========================  ====================  ======================  ======================
+
+Hold in scan shift at FF came out at +1.4 ps, below run 9's +3.9 ps though still met. The worst
+paths run from the register file's staging words, clocked through the test clock mux chain, into
+the commit engine's tunnel encoder. The shift repair works to a 5 ps margin, but it reads the
+parasitics extracted after the clock ECO, before the functional repair changed 48 cells, and
+judges the 2,925 nets that it then routes again on their global-route estimate. So it saw these
+paths a few ps better than the final wires give. A larger margin for the shift repair, or
+another extraction between the two repairs, would keep run 9's margin; either changes the
+routing stage, so neither was run in this session.
