@@ -11,16 +11,29 @@ nhr,bench_sram_access_rate_transport_bank2,0.236
 nhr,bench_sram_access_rate_transport_bank3,0.258
 nhr,bench_sram_access_rate_tunnel_bank0,0.511
 nhr,bench_sram_access_rate_tunnel_bank1,0.477
-nhr,cell_area_um2,4136.81
+nhr,bench_virus_latency_cycles,15
+nhr,bench_virus_lookup_mpps,983.3
+nhr,bench_virus_read_toggle_rate,0.946
+nhr,bench_virus_sram_access_rate_adjacency_bank0,0.494
+nhr,bench_virus_sram_access_rate_adjacency_bank1,0.493
+nhr,bench_virus_sram_access_rate_service_bank0,0.494
+nhr,bench_virus_sram_access_rate_service_bank1,0.493
+nhr,bench_virus_sram_access_rate_transport_bank0,0.247
+nhr,bench_virus_sram_access_rate_transport_bank1,0.247
+nhr,bench_virus_sram_access_rate_transport_bank2,0.247
+nhr,bench_virus_sram_access_rate_transport_bank3,0.247
+nhr,bench_virus_sram_access_rate_tunnel_bank0,0.494
+nhr,bench_virus_sram_access_rate_tunnel_bank1,0.494
+nhr,cell_area_um2,4138.62
 nhr,core_area_um2,39197.5
 nhr,die_area_um2,40933.8
-nhr,excepted_endpoints,2340
+nhr,excepted_endpoints,2312
 nhr,exceptions,16
-nhr,hold_slack_ns,0.003932
+nhr,hold_slack_ns,0.001388
 nhr,max_delays_ns,5
 nhr,period_ns,1
-nhr,power_mw,53.5491
-nhr,setup_slack_ns,0.01202
+nhr,power_mw,60.8347
+nhr,setup_slack_ns,0.021932
 nhr,synth_cells,22762
 nhr,timed_endpoints,45416
-nhr,wire_length_um,281152
+nhr,wire_length_um,280551
