@@ -4,10 +4,10 @@ Integration notes
 ``nhr`` is the next-hop resolver that the chip places eight times, once per packet pipe. It is a
 flat ASAP7 block of 185.112 x 221.130 um with ten SRAM macros, clocked at 1.0 GHz from the spine
 at its southwest corner. The behaviour at the ports is specified in Trent-NHR interface, and the
-floorplan, power grid and clock tree are described in Trent-NHR plan. Figures come from run 9
-(commit ``70105a6``) and from the views that ``make views`` wrote from its final database (run
-records, Hand-off views). The block is not signed off yet, and its open items are listed under
-Known limits.
+floorplan, power grid and clock tree are described in Trent-NHR plan. Figures come from run 11,
+one ``make signoff`` from a clean checkout of commit ``35a55ee``, and from the views that it wrote
+from its final database. A whole ``signoff run`` on that database gave SIGNOFF PASS; the 1.0
+release waits for a confirming run at the final commit (see Known limits).
 
 Hand-off views
 --------------
@@ -87,15 +87,14 @@ the latest clock arrival at a register or SRAM clock pin:
 ======  ==================  ==================  =================
 Corner  Own clock check     Timing model        Skew (own check)
 ======  ==================  ==================  =================
-SS      302.8 ps            292.9 ps            93.4 ps
-TT      242.4 ps            235.8 ps            74.3 ps
-FF      216.9 ps            212.4 ps            70.6 ps
+SS      297.3 ps            287.3 ps            56.6 ps
+TT      245.1 ps            238.6 ps            52.3 ps
+FF      220.2 ps            215.7 ps            52.4 ps
 ======  ==================  ==================  =================
 
-The own check (``make check-clock-tree``, run 9) reads the routed SPEF without derates. The model
-column is the clock tree path of ``clk`` in ``nhr_*.lib``, which a chip-level timer adds on its
-own. The limits are 350 ps of insertion and 80 ps of skew at every corner, so skew at SS is an
-open item (see Known limits).
+The own check (``make check-clock-tree``, run 11) reads the sign-off run's parasitics without
+derates. The model column is the clock tree path of ``clk`` in ``nhr_*.lib``, which a chip-level
+timer adds on its own. The limits are 350 ps of insertion and 80 ps of skew at every corner.
 
 ``reg_clk`` runs at 250 MHz, asynchronous to ``clk``, and enters on M7 at x = 6.032 um. It must not
 run slower than 125 MHz, because the core holds its reset flag for 32 core cycles, which covers
@@ -163,12 +162,13 @@ the grid at three points on each of these straps, 6 um apart, and nowhere else. 
 only VDD and VSS, as 2.0 um strap pairs at a 6.25 um pitch, and all of them are pins in
 ``nhr.lef``.
 
-In the power-virus workload run 9 drew 53.5 mW at TT (0.70 V), which is 76.4 mA a rail, or about
-9.6 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,
-it is 95.6 mA a rail and about 12 mA a bump. These figures are estimates, because 30.9 mW of them
-is SRAM power from the fakeram views (see Known limits). With the SRAMs at the 19 mW that their
-access rates give, the block would draw about 41.6 mW. The drop figures and the worst instances
-are in IR drop results.
+In the power virus run 11 drew 60.8 mW at TT (0.70 V), which is 86.9 mA a rail, or about
+10.9 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,
+it is 108.6 mA a rail and about 13.6 mA a bump. These figures are estimates, because 31.0 mW of
+them is SRAM power from the fakeram views (see Known limits). With the SRAMs at the 18.8 mW that
+their access rates give, the block would draw about 48.6 mW. The worst drop is 4.85 mV a rail and
+9.36 mV at a clock cell with both rails added; the figures and the worst instances are in IR drop
+results.
 
 Test
 ----
@@ -178,7 +178,7 @@ Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both rese
 ``nhr_scan_chains.txt`` lists each chain's ports, length and flops in order from ``scan_in``. It is
 traced from the final database, through the port and hold buffers on the links, and checked
 against the order that placement stitched. The library's scan flop has only an inverted output,
-so each flop inverts the data that it passes on. No link between flops inverts in run 9, and the
+so each flop inverts the data that it passes on. No link between flops inverts in run 11, and the
 file marks any that would.
 
 Memory BIST needs no tester pins and runs through the register port. The registers are specified
@@ -202,13 +202,14 @@ Known limits
 
 - The SRAMs have only typical timing views, so every corner uses them with a 10% derate. Paths
   through the SRAMs, in the models as in the netlist timing, are estimates.
-- The fakeram Liberty views charge 2.84 mW to every instance whatever its access rate (2.98 to
-  3.12 mW for the tunnel banks). The block's power, the currents above and the drop are therefore
+- The fakeram Liberty views charge about 2.85 mW to every instance whatever its access rate (3.06
+  and 3.23 mW for the tunnel banks). The block's power, the currents above and the drop are therefore
   estimates, and high ones.
 - The GDS has empty SRAM cells, so the chip's DRC and LVS must treat them as black boxes by their
   LEF, as the block's sign-off does.
 - ``nhr.v`` has no supply ports. The supplies are the LEF's VDD and VSS pins.
-- Run 9 is not signed off. Clock skew at SS is 93.4 ps against 80 ps, set by two SRAM clock chains
-  (the registers alone span 41.5 ps). Two BIST flops see 73.1 ps of clock slew at TT against
-  60 ps, and the drop at the clock cells is 16.0 mV with both rails added, against 11.2 mV. These
-  are to be fixed by an ECO, which will call for new views.
+- Run 11 meets every target, but the ``make signoff`` that built it gave SIGNOFF FAIL on two
+  items of bookkeeping (a pending row for a met target and the recorded figures); the PASS comes
+  from a second whole run on the same database. The 1.0 release waits for one ``make signoff``
+  at the final commit.
+- The block takes each bump pad to be at least 20 um square (Power).

@@ -193,3 +193,22 @@ judges the 2,925 nets that it then routes again on their global-route estimate. 
 paths a few ps better than the final wires give. A larger margin for the shift repair, or
 another extraction between the two repairs, would keep run 9's margin; either changes the
 routing stage, so neither was run in this session.
+
+With the pending row removed, a second whole ``signoff run --record`` on run 11's database, from
+the checkout of ``2cc34fb``, recorded the figures in ``signoff.csv`` and gave::
+
+    SIGNOFF PASS nhr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The memory BIST on the final netlist (``make check-bist-netlist``, Verilator, no delays) passed
+both runs::
+
+    MEMORY BIST PASS (no fault: BIST_STATUS 00000006, BIST_FAIL 00000000, 7 lookups after the release)
+    MEMORY BIST PASS (stuck-at-1 on bit 40 of macro 5 at address 33: BIST_STATUS 00000202, BIST_FAIL 80050021, 7 lookups after the release)
+
+The pictures of run 11 are ``layout_run11.png`` (macros, cell density and clock nets),
+``congestion_run11.png`` (the router's estimate over the global route) and
+``drop_map_run11.png`` (from the record run; IR drop results has the tables).
+
+Not run in this session: a ``make signoff`` from a clean checkout of the final commit, which
+would be the first to include the BIST netlist run and the pictures and to find the figures
+already recorded; ``signoff run --release``; and a larger shift hold margin.

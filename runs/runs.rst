@@ -18,6 +18,8 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 7      route, first tree       routed      +0.3    0       -3.6    0         0      n/a          n/a
 8      route, fixed tree       sign-off    -7.5    -21.1   -26.0   0         0      20,688       27,367
 9      rebuilt from floorplan  sign-off    +12.0   0       +3.9    0         0      20,710       27,556
+10     new grid, tree, ECO     sign-off    +5.3    0       +5.0    0         0      20,721       27,645
+11     make signoff, clean     sign-off    +21.9   0       +1.4    0         0      20,712       27,657
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -26,7 +28,9 @@ end caps). Run 1's slack is from an ideal-clock, wire-free timing of the synthes
 Run 3 stopped at the floorplan check (placement.rst). Run 5 is the CI flow on commit ``ccfd8d4``
 to ``fbdab6a``. Run 6's figures are from placement estimates after repair, run 7's from the
 flow's own routed timing (hold at FF, with the shift mode at -32.5 ps), and runs 8 and 9's from
-the whole ``signoff run``, worst over the three modes (TNS is the setup misses' total).
+the whole ``signoff run``, worst over the three modes (TNS is the setup misses' total). Run 10
+was built with ``make final`` on the cached build, run 11 by one ``make signoff`` from a clean
+checkout of ``35a55ee``.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
