@@ -21,8 +21,9 @@ threads). On its database every target below is met, and a second whole `signoff
 on the same database (commit `2cc34fb`) gave SIGNOFF PASS. The run's own verdict inside
 `make signoff` was SIGNOFF FAIL on two items of bookkeeping only: the pending row for the clock
 slew, which the run had met and the command asked to remove, and the recorded figures in
-`runs/signoff.csv`, which still held run 9's. Both were put right before the record run.
-`signoff/pending` is empty.
+`runs/signoff.csv`, which still held run 9's. The row was removed before the record run, which
+wrote the figures, and `signoff/pending` is empty. The memory BIST run on the netlist and the
+pictures joined `make signoff` after `35a55ee`, so they ran on run 11's database afterwards.
 
 A confirming `make signoff` from a clean checkout of the final commit has not run yet, so the
 block is not yet released as 1.0; see Open items.
