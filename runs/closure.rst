@@ -209,6 +209,12 @@ The pictures of run 11 are ``layout_run11.png`` (macros, cell density and clock 
 ``congestion_run11.png`` (the router's estimate over the global route) and
 ``drop_map_run11.png`` (from the record run; IR drop results has the tables).
 
+``signoff run --release`` on the same database, from the checkout of ``58badb8``, compared the
+recorded figures and gave::
+
+    PASS  record       40 of 40 items passed
+    SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run in this session: a ``make signoff`` from a clean checkout of the final commit, which
 would be the first to include the BIST netlist run and the pictures and to find the figures
-already recorded; ``signoff run --release``; and a larger shift hold margin.
+already recorded, and a larger shift hold margin.

@@ -25,8 +25,10 @@ slew, which the run had met and the command asked to remove, and the recorded fi
 wrote the figures, and `signoff/pending` is empty. The memory BIST run on the netlist and the
 pictures joined `make signoff` after `35a55ee`, so they ran on run 11's database afterwards.
 
-A confirming `make signoff` from a clean checkout of the final commit has not run yet, so the
-block is not yet released as 1.0; see Open items.
+`signoff run --release` on the same database (commit `58badb8`) also gave SIGNOFF PASS, with
+29 checks passed and the recorded figures matched. A confirming `make signoff` from a clean
+checkout of the final commit has not run yet, so the block is not yet tagged as release 1.0; see
+Open items.
 
 | Target | Specification | Measured (run 11) | Check |
 |---|---|---|---|
@@ -61,7 +63,7 @@ listed in [runs/runs.rst](runs/runs.rst), with a record of each; this session's 
 
 - A confirming `make signoff` from a clean checkout of the final commit, which should give
   SIGNOFF PASS now that the figures are recorded and the pending list is empty, and then the
-  1.0 release with `signoff run --release` and the tag.
+  1.0 tag.
 - Hold in scan shift at FF is +1.4 ps, met but below run 9's +3.9 ps. The shift hold repair
   judges the rerouted nets on their global-route estimate and reads parasitics from before the
   functional repair (runs/closure.rst); a larger margin or another extraction between the two
