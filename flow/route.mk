@@ -55,7 +55,8 @@ $(CTS_DIR)/nhr_cts.odb: $(CTS_DIR)/inputs.md5
 # Routing steps
 # Each step saves its database and can be run again alone from the one
 # before it with 'make route-step STEP=NAME': global, detail,
-# detail_extract, clock_eco, clock_eco_extract, hold_func, hold_shift, fill
+# detail_extract, clock_eco, clock_eco_extract, hold_func, hold_shift,
+# hold_extract, hold_touch, fill
 # or extract.
 define route_step
 	ROUTE_STEP=$(1) $(OPENROAD) -log $(ROUTE_DIR)/$(1).log flow/route.tcl
@@ -104,7 +105,17 @@ $(ROUTE_DIR)/nhr_hold.odb: $(ROUTE_DIR)/nhr_hold_func.odb constraints/shift.sdc
 	$(call route_step,hold_shift) || { rm -f $@; exit 1; }
 	@test -f $@
 
-$(ROUTE_DIR)/nhr_route.odb: $(ROUTE_DIR)/nhr_hold.odb
+$(ROUTE_DIR)/nhr_hold.spef: $(ROUTE_DIR)/nhr_hold.odb
+	rm -f $@
+	$(call route_step,hold_extract) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_hold_touch.odb: $(ROUTE_DIR)/nhr_hold.spef
+	rm -f $@
+	$(call route_step,hold_touch) || { rm -f $@; exit 1; }
+	@test -f $@
+
+$(ROUTE_DIR)/nhr_route.odb: $(ROUTE_DIR)/nhr_hold_touch.odb
 	rm -f $@
 	$(call route_step,fill) || { rm -f $@; exit 1; }
 	@test -f $@

@@ -160,6 +160,7 @@ proc repair_routed_hold {mode database spef report} {
   check_placement -verbose
   global_connect
   note $report "$mode hold repair: [llength $changed] cells changed, [dict size $nets] nets to route again, [slack_line] before routing"
+  return [llength $changed]
 }
 
 switch $step {
@@ -290,10 +291,34 @@ switch $step {
     write_db $out_dir/nhr_hold.odb
   }
 
+  hold_extract {
+    extract $out_dir/nhr_hold.odb $out_dir/nhr_hold.spef
+  }
+
+  hold_touch {
+    # Hold in scan shift once more, on the wires as routed
+    # The shift repair adds hundreds of buffers and judges the nets that it
+    # reroutes on the global route's estimate. Routed, they came out faster:
+    # in run 11 shift hold at FF fell from +5.0 ps before routing to +0.4 ps
+    # after, and a margin of 10 ps in that repair only moved it to +2.1 ps
+    # for 280 more cells and 3 ps of setup. This round reads the extracted
+    # wires, so it mends only the endpoints left under the margin, and
+    # routes those few nets again.
+    set report $out_dir/hold_repair.rpt
+    set changed [repair_routed_hold shift $out_dir/nhr_hold.odb $out_dir/nhr_hold.spef $report]
+    if {$changed} {
+      detailed_route -output_drc $out_dir/route_drc_touch.rpt -droute_end_iter 64 -verbose 1
+      set violations [check_antennas -report_file $out_dir/antenna_touch.rpt]
+      note $report "antenna violations after routing the touch-up: $violations"
+      note $report "router violations after routing the touch-up: [count_markers $out_dir/route_drc_touch.rpt]"
+    }
+    write_db $out_dir/nhr_hold_touch.odb
+  }
+
   fill {
     # Plain fill only, since decap cells placed among routed wires can break
     # their spacing.
-    read_db $out_dir/nhr_hold.odb
+    read_db $out_dir/nhr_hold_touch.odb
     set fillers {}
     foreach vt $vt_flavours {
       lappend fillers FILLER_ASAP7_75t_$vt_suffix($vt) FILLERxp5_ASAP7_75t_$vt_suffix($vt)
