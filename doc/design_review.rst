@@ -67,16 +67,16 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
        bumps; clock buffers stay out of the rows beside macro pin edges.
      - ``signoff`` ir on the routed database and the clock buffer drop script (run records:
        run 8 missed at 2.72%, run 9 passed the rails but read 16.0 mV at the clock cells, and
-       run 11, with the top straps at 6.25 um, reads 4.85 mV a rail and 9.36 mV at the clock
-       cells at the virus power; Closure)
+       runs 11 to 13, with the top straps at 6.25 um, read 4.85 mV a rail and 9.36 mV at the
+       clock cells at the virus power; Closure)
    * - R8
      - ``LABEL_SLOTS`` chosen on the synthesized count alone would miss the placed size by about
        7,000 cells of hold buffers and clock tree.
      - medium
      - The choice counts synthesized cells plus the predicted additions and is checked on the
        placed and routed databases.
-     - Runs table (synthesized, placed and routed cell counts: 22,762, 23,445 and 27,657 at
-       14 slots in run 11)
+     - Runs table (synthesized, placed and routed cell counts: 22,762, 23,445 and 27,664 at
+       14 slots in run 13)
    * - R9
      - The plan gave 113 south-edge pins and 20 core cycles a commit.
      - medium

@@ -4,10 +4,10 @@ Integration notes
 ``nhr`` is the next-hop resolver that the chip places eight times, once per packet pipe. It is a
 flat ASAP7 block of 185.112 x 221.130 um with ten SRAM macros, clocked at 1.0 GHz from the spine
 at its southwest corner. The behaviour at the ports is specified in Trent-NHR interface, and the
-floorplan, power grid and clock tree are described in Trent-NHR plan. Figures come from run 11,
-one ``make signoff`` from a clean checkout of commit ``35a55ee``, and from the views that it wrote
-from its final database. A whole ``signoff run`` on that database gave SIGNOFF PASS; the 1.0
-release waits for a confirming run at the final commit (see Known limits).
+floorplan, power grid and clock tree are described in Trent-NHR plan. Figures come from run 13,
+one ``make signoff`` from a clean checkout of commit ``0ea67c2``, and from the views that it wrote
+from its final database. That run gave SIGNOFF PASS and passed every own check; it is the run of
+release 1.0.
 
 Hand-off views
 --------------
@@ -55,8 +55,9 @@ The timing models are written from the functional mode only, so scan shift and B
 with the netlist, the SPEF and their SDC. The constraints need nothing from the project or the
 sign-off tools. Their port delays name the register clock pin nearest the mean arrival as
 ``-reference_pin``, so they are meant for the block's netlist and not for the models. Read with
-the netlist and SPEF in sta at SS, they give +12.0 ps of setup slack in ``func``, +25.4 ps in
-``bist`` and +1,561 ps in ``shift``, against +12.0, +24.7 and +1,561 ps at sign-off.
+the netlist and SPEF in sta at SS (``make check-views``, run 13), they give +20.9 ps of setup
+slack in ``func`` and ``bist`` and +1,581.5 ps in ``shift``, against +21.6, +21.6 and +1,581.5 ps
+at sign-off, which extracts its own parasitics.
 
 Pins
 ----
@@ -92,7 +93,7 @@ TT      245.1 ps            238.6 ps            52.3 ps
 FF      220.2 ps            215.7 ps            52.4 ps
 ======  ==================  ==================  =================
 
-The own check (``make check-clock-tree``, run 11) reads the sign-off run's parasitics without
+The own check (``make check-clock-tree``, run 13) reads the sign-off run's parasitics without
 derates. The model column is the clock tree path of ``clk`` in ``nhr_*.lib``, which a chip-level
 timer adds on its own. The limits are 350 ps of insertion and 80 ps of skew at every corner.
 
@@ -145,8 +146,8 @@ check. The header editor must return each credit within 16
 cycles of its result, and the 48 credits cover the 22-cycle latency bound with that return time.
 
 The models time the ports against the ``clk`` pin rather than the mean arrival. With every port
-timed edge to edge against that pin, ``nhr_SS.lib`` reads 417.9 ps of setup slack and -210.2 ps of
-hold slack. The hold figure reflects the insertion delay seen from the pin, so the chip's registers
+timed edge to edge against that pin, ``nhr_SS.lib`` reads 425.9 ps of setup slack and -194.6 ps of
+hold slack (``make check-views``, run 13). The hold figure reflects the insertion delay seen from the pin, so the chip's registers
 that talk to the block must be clocked from the spine in balance with the block's own.
 
 Power
@@ -162,7 +163,7 @@ the grid at three points on each of these straps, 6 um apart, and nowhere else. 
 only VDD and VSS, as 2.0 um strap pairs at a 6.25 um pitch, and all of them are pins in
 ``nhr.lef``.
 
-In the power virus run 11 drew 60.8 mW at TT (0.70 V), which is 86.9 mA a rail, or about
+In the power virus run 13 drew 60.8 mW at TT (0.70 V), which is 86.9 mA a rail, or about
 10.9 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,
 it is 108.6 mA a rail and about 13.6 mA a bump. These figures are estimates, because 31.0 mW of
 them is SRAM power from the fakeram views (see Known limits). With the SRAMs at the 18.8 mW that
@@ -178,7 +179,7 @@ Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both rese
 ``nhr_scan_chains.txt`` lists each chain's ports, length and flops in order from ``scan_in``. It is
 traced from the final database, through the port and hold buffers on the links, and checked
 against the order that placement stitched. The library's scan flop has only an inverted output,
-so each flop inverts the data that it passes on. No link between flops inverts in run 11, and the
+so each flop inverts the data that it passes on. No link between flops inverts in run 13, and the
 file marks any that would.
 
 Memory BIST needs no tester pins and runs through the register port. The registers are specified
@@ -208,8 +209,8 @@ Known limits
 - The GDS has empty SRAM cells, so the chip's DRC and LVS must treat them as black boxes by their
   LEF, as the block's sign-off does.
 - ``nhr.v`` has no supply ports. The supplies are the LEF's VDD and VSS pins.
-- Run 11 meets every target, but the ``make signoff`` that built it gave SIGNOFF FAIL on two
-  items of bookkeeping (a pending row for a met target and the recorded figures); the PASS comes
-  from a second whole run on the same database. The 1.0 release waits for one ``make signoff``
-  at the final commit.
+- Hold at FF inside the block is +4.5 ps in every mode. Flat timing of a top in this kit has
+  read hold inside a block 4 to 6 ps worse than the block alone, so the chip should time hold
+  flat through the block in every mode before tape-out.
+- The memory BIST and scan shift runs on the final netlist have no delays (no SDF is read).
 - The block takes each bump pad to be at least 20 um square (Power).

@@ -1,10 +1,12 @@
-Closure: drop, skew and slew (runs 10 and 11)
-=============================================
+Closure: drop, skew and slew (runs 10 to 13)
+============================================
 
 Run 9 left three misses: 16.0 mV at the clock cells against 11.2 mV with both rails added, 93.4 ps
 of clock skew at SS against 80 ps, and 73.1 ps of clock slew at TT on one pin against 60 ps. This
 record covers the fixes, the power virus that now sets the currents, run 10 (the fixes rebuilt
-from the floorplan on the cached build) and run 11 (one ``make signoff`` from a clean checkout).
+from the floorplan on the cached build), run 11 (one ``make signoff`` from a clean checkout), the
+hold touch-up in scan shift, run 12 (``make signoff`` from a clean checkout without it) and run 13
+(``make signoff`` from a clean checkout with it, the run of release 1.0).
 
 Where the drop came from
 ------------------------
@@ -215,6 +217,120 @@ recorded figures and gave::
     PASS  record       40 of 40 items passed
     SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run in this session: a ``make signoff`` from a clean checkout of the final commit, which
+Not run in that session: a ``make signoff`` from a clean checkout of the final commit, which
 would be the first to include the BIST netlist run and the pictures and to find the figures
 already recorded, and a larger shift hold margin.
+
+Hold in scan shift on the routed wires
+--------------------------------------
+
+Run 11's hold report (``hold_repair.rpt``) shows where the shift margin went::
+
+    extracted, shift: setup 1612.4 ps (TNS 0.0 ps), hold -32.5 ps (TNS -2833.3 ps)
+    shift hold repair: 590 cells changed, 2925 nets to route again, setup 1585.3 ps (TNS 0.0 ps), hold 5.0 ps (TNS 0.0 ps) before routing
+
+and the flow's own timing of the routed database then read +0.4 ps of shift hold at FF (sign-off
++1.4 ps). The repair met its 5 ps margin on the global route's estimate of the nets it rerouted,
+and the routed wires came out faster. Two fixes were tried on run 11's database, from the step
+they change, at 4 threads, and judged by the flow's own timing, one mode and corner a session:
+
+=================================  ============  ==========  ==========  ==========  ===========
+Trial                              Cells added   Shift hold  Func hold   Func setup  Nets routed
+                                                 FF          FF          SS          again
+=================================  ============  ==========  ==========  ==========  ===========
+Run 11 as built                    590           +0.4 ps     +5.1 ps     +21.9 ps    2,925
+Shift repair margin 10 ps          870           +2.1 ps     +6.4 ps     +18.7 ps    4,325
+Touch-up on extracted wires        590 + 9       +4.2 ps     +4.5 ps     +21.6 ps    2,925 + 108
+=================================  ============  ==========  ==========  ==========  ===========
+
+The larger margin bought 1.7 ps for 280 more buffers and 3 ps of setup, since the more nets the
+repair reroutes, the more of its estimate is wrong. The touch-up (route steps ``hold_extract``
+and ``hold_touch``) extracts the routed database after the shift repair and runs the same repair
+once more on those wires at the same margin; it changed 9 cells, routed 108 nets again with no
+router or antenna violation, and took about 25 minutes at 4 threads. It went into the flow at
+``0ea67c2``. The functional hold lost 0.6 ps to the rerouted neighbours; the worst hold of any mode in
+the trial, +4.2 ps, is above run 9's +3.9 ps.
+
+Run 12: make signoff of the flow without the touch-up
+-----------------------------------------------------
+
+Run 12 is one ``make signoff THREADS=8`` from a clean checkout of ``2f7219d`` with an empty build
+folder, started before the touch-up was written. It rebuilt run 11's database exactly (27,657
+routed cells, 280,551 um of wire, the same slacks), found the figures already recorded and the
+pending list empty, and ended::
+
+    PASS  record       40 of 40 items passed, 0 s
+    SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FOUR-STATE RESET PASS
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts)
+    PASS (6 items)
+    PASS clock-drop  worst 9.36 mV at clkbuf_2_2_0_u_core.u_adjacency_level.check_clk (11.70 mV at 1.25 times the power), limit 11.2 mV (14 mV)
+    PASS (24 items)
+    CHECK VIEWS PASS
+    MEMORY BIST PASS (no fault: BIST_STATUS 00000006, BIST_FAIL 00000000, 7 lookups after the release)
+    MEMORY BIST PASS (stuck-at-1 on bit 40 of macro 5 at address 33: BIST_STATUS 00000202, BIST_FAIL 80050021, 7 lookups after the release)
+    make signoff: wall time 2 h 21 min at THREADS=8
+    make signoff: all passed
+
+The six items are the clock check's insertion and skew at SS, TT and FF (297.3, 245.1 and
+220.2 ps; 56.6, 52.3 and 52.4 ps), and the 24 the floorplan check's. For 1 h 10 min of it a
+second run at 8 threads shared the 15 cores, so the wall time is longer than the run alone
+would take. ``signoff run --release`` on its database, from a checkout with ``2f7219d``'s flow
+and records, at 4 jobs beside run 13, also gave SIGNOFF PASS (29 passed, record 40 of 40). Run 12
+met every target but kept shift hold at +1.4 ps, so it is a fallback, not the release.
+
+Run 13: the make signoff of release 1.0
+---------------------------------------
+
+Run 13 is one ``make signoff THREADS=8`` from a clean checkout of ``0ea67c2`` (the touch-up) with
+an empty build folder. Up to the shift repair it rebuilt run 11's database exactly; the touch-up
+then changed the same 9 cells as the trial and routed 108 nets again with no router or antenna
+violation::
+
+    extracted, shift: setup 1581.5 ps (TNS 0.0 ps), hold 1.3 ps (TNS 0.0 ps)
+    shift hold repair: 9 cells changed, 108 nets to route again, setup 1581.5 ps (TNS 0.0 ps), hold 5.0 ps (TNS 0.0 ps) before routing
+    antenna violations after routing the touch-up: 0
+    router violations after routing the touch-up: 0
+
+The run found run 11's recorded figures within the record check's 2% and ended::
+
+    PASS  record       40 of 40 items passed, 0 s
+    SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FOUR-STATE RESET PASS
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts)
+    MEMORY BIST PASS (no fault: BIST_STATUS 00000006, BIST_FAIL 00000000, 7 lookups after the release)
+    MEMORY BIST PASS (stuck-at-1 on bit 40 of macro 5 at address 33: BIST_STATUS 00000202, BIST_FAIL 80050021, 7 lookups after the release)
+    PASS slvt  4116 of 27664 standard cells are SLVT (14.9%, limit 32.0%), LVT 8064, RVT 15484; 544208 taps, end caps, fill and decap cells not counted
+    PASS (6 items)
+    PASS clock-drop  worst 9.36 mV at clkbuf_2_2_0_u_core.u_adjacency_level.check_clk (11.70 mV at 1.25 times the power), limit 11.2 mV (14 mV)
+    PASS (24 items)
+    CHECK VIEWS PASS
+    make signoff: wall time 2 h 53 min at THREADS=8
+    make signoff: all passed
+
+Run 12 at 8 threads, then sign-off runs at 4 and 6 jobs, shared the 15 cores with it for most of
+its time, which made it slower than run 11 alone (2 h 13 min). A second whole
+``signoff run --record`` on its database, from a checkout with the same flow, wrote its figures
+into ``signoff.csv`` and gave::
+
+    SIGNOFF PASS nhr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ====================  ======================
+Figure                      Run 12                Run 13
+==========================  ====================  ======================
+Setup, func and BIST SS     +21.9 ps              +21.6 ps
+Hold, func and BIST FF      +5.1 ps               +4.5 ps
+Hold, shift FF              +1.4 ps               +4.5 ps
+Clock slew, TT              28.9 ps               28.9 ps
+Clock skew at SS (own)      56.6 ps               56.6 ps
+Clock-cell drop, summed     9.36 mV               9.36 mV
+Worst rail drop             4.85 mV (0.69%)       4.85 mV (0.69%)
+Power                       60.83 mW              60.84 mW
+Routed cells                27,657                27,664
+Wire length                 280,551 um            280,556 um
+DRC stock markers           162,682               162,689
+==========================  ====================  ======================
+
+Setup and hold are non-negative in every mode at every corner, and above run 9's +12.0 and
++3.9 ps. The IR results, the drop map and the layout and congestion pictures of release 1.0
+(``layout_run13.png``, ``congestion_run13.png``, ``drop_map_run13.png``) come from this run.

@@ -20,6 +20,8 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 9      rebuilt from floorplan  sign-off    +12.0   0       +3.9    0         0      20,710       27,556
 10     new grid, tree, ECO     sign-off    +5.3    0       +5.0    0         0      20,721       27,645
 11     make signoff, clean     sign-off    +21.9   0       +1.4    0         0      20,712       27,657
+12     make signoff, clean     sign-off    +21.9   0       +1.4    0         0      20,712       27,657
+13     hold touch-up, release  sign-off    +21.6   0       +4.5    0         0      20,713       27,664
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -30,9 +32,11 @@ to ``fbdab6a``. Run 6's figures are from placement estimates after repair, run 7
 flow's own routed timing (hold at FF, with the shift mode at -32.5 ps), and runs 8 and 9's from
 the whole ``signoff run``, worst over the three modes (TNS is the setup misses' total). Run 10
 was built with ``make final`` on the cached build, run 11 by one ``make signoff`` from a clean
-checkout of ``35a55ee``.
+checkout of ``35a55ee``, run 12 by one ``make signoff`` from a clean checkout of ``2f7219d``, which
+rebuilt run 11's database exactly, and run 13, the run of release 1.0, by one ``make signoff``
+from a clean checkout of ``0ea67c2``.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
 hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
-run 9's final netlist), closure.rst (runs 10 and 11).
+run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial).

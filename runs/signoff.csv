@@ -24,16 +24,16 @@ nhr,bench_virus_sram_access_rate_transport_bank2,0.247
 nhr,bench_virus_sram_access_rate_transport_bank3,0.247
 nhr,bench_virus_sram_access_rate_tunnel_bank0,0.494
 nhr,bench_virus_sram_access_rate_tunnel_bank1,0.494
-nhr,cell_area_um2,4138.62
+nhr,cell_area_um2,4139.15
 nhr,core_area_um2,39197.5
 nhr,die_area_um2,40933.8
 nhr,excepted_endpoints,2312
 nhr,exceptions,16
-nhr,hold_slack_ns,0.001388
+nhr,hold_slack_ns,0.004548
 nhr,max_delays_ns,5
 nhr,period_ns,1
-nhr,power_mw,60.8347
-nhr,setup_slack_ns,0.021932
+nhr,power_mw,60.8356
+nhr,setup_slack_ns,0.021551
 nhr,synth_cells,22762
 nhr,timed_endpoints,45416
-nhr,wire_length_um,280551
+nhr,wire_length_um,280556
