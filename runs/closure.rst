@@ -315,6 +315,13 @@ into ``signoff.csv`` and gave::
 
     SIGNOFF PASS nhr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` on the same database, from the checkout of ``447215f`` (the release
+records), at 8 jobs, compared the new record and gave::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       40 of 40 items passed, 0 s
+    SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ==========================  ====================  ======================
 Figure                      Run 12                Run 13
 ==========================  ====================  ======================

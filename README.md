@@ -22,8 +22,10 @@ commit `0ea67c2` with an empty build folder: synthesis to GDS, the hand-off view
 of that). It gave SIGNOFF PASS (29 checks passed, the recorded figures matched 40 of 40) and
 `make signoff: all passed`, with `signoff/pending` empty. Every target below is met in every
 mode at every corner, and the table is that run's. A second whole `signoff run --record` on the
-same database wrote its figures into `runs/signoff.csv` (SIGNOFF PASS, 28 passed). The release
-commit differs from `0ea67c2` only in the records and documents that describe run 13.
+same database wrote its figures into `runs/signoff.csv` (SIGNOFF PASS, 28 passed), and
+`signoff run --release` on it, from a checkout of `447215f`, gave SIGNOFF PASS (29 passed, record
+40 of 40). The release commit differs from `0ea67c2` only in the records and documents that
+describe run 13.
 
 | Target | Specification | Measured (run 13) | Check |
 |---|---|---|---|
