@@ -292,7 +292,7 @@ violation::
     antenna violations after routing the touch-up: 0
     router violations after routing the touch-up: 0
 
-The run found run 11's recorded figures within the record check's 2% and ended::
+The record check passed against run 11's recorded figures, and the run ended::
 
     PASS  record       40 of 40 items passed, 0 s
     SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
