@@ -13,6 +13,7 @@ all: final
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
+include eco/eco.mk
 include flow/checks.mk
 include model/model.mk
 
@@ -34,16 +35,30 @@ ci: bench place early check-floorplan
 
 test: ci
 
-# Whole sign-off from a clean checkout: build to GDS and the hand-off views,
-# run every sign-off group, then the own checks. The own checks run even when
-# the sign-off run fails, and the target fails if anything did.
+# Whole sign-off from a clean checkout: build release 1.0 to GDS and its
+# views, then the hold ECO of release 1.1 and its views, run every sign-off
+# group on both databases, then the own checks on the ECO's. The 1.0 sign-off
+# run goes side by side with the ECO, which reads only the 1.0 database. The
+# own checks run even when a sign-off run fails, and the target fails if
+# anything did.
+ECO_CONFIG := signoff/nhr_eco.toml
+ECO_CHECK_VARS := FINAL_ODB=$(ECO_DIR)/nhr_eco.odb SIGNOFF_RUN=build/signoff/nhr_eco \
+  CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) IR_CONFIG=$(ECO_CONFIG) ROUTED_SPEF=$(ECO_DIR)/nhr_eco.spef
+ECO_OWN_CHECKS := $(CHECKS) check-compare-views hold-paths drop-map ir-results eco-pictures
+
 signoff:
 	@mkdir -p build && date +%s > build/signoff_started
 	$(MAKE) final views
 	@status=0; failed=""; \
+	rm -f build/eco_make.rc; \
+	{ $(MAKE) --no-print-directory eco eco-views > build/eco_make.log 2>&1; echo $$? > build/eco_make.rc; } & \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/nhr || { status=1; failed="signoff"; }; \
-	for check in $(CHECKS) drop-map ir-results pictures; do \
-	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	wait; cat build/eco_make.log; \
+	if [ "$$(cat build/eco_make.rc)" = 0 ]; then \
+	  signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/nhr_eco || { status=1; failed="$$failed signoff-eco"; }; \
+	else status=1; failed="$$failed eco"; fi; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	elapsed=$$(( $$(date +%s) - $$(cat build/signoff_started) )); \
 	echo "make signoff: wall time $$((elapsed / 3600)) h $$((elapsed % 3600 / 60)) min at THREADS=$(THREADS)"; \

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working
-concrete cases through it. A second review of the same kind followed (rows R10 to R14). Each row
+concrete cases through it. A second review of the same kind followed (rows R10 to R14), and R15 came from the hold
+figures of release 1.0. Each row
 gives the case that failed, its severity, the fix now in the plan or the specification, and the
 test or run that covers it. Test names are runs of the testbench (``+test=NAME``).
 
@@ -121,6 +122,15 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
      - Lookups stay held after BIST until software writes the release bit; commits are served
        meanwhile.
      - ``bist_pass`` (a lookup offered after BIST waits for the release)
+   * - R15
+     - Hold inside the block was +4.5 ps at FF in release 1.0, and flat timing of a top in this
+       kit has read hold inside a block 4 to 6 ps worse than the block alone, which would leave
+       the chip with a miss or almost no margin.
+     - medium
+     - Release 1.1 adds hold buffers by an ECO on the routed 1.0 database, with nothing else
+       moved, to at least +10 ps at FF in every mode while keeping setup at SS at +18 ps or more.
+     - the sign-off configuration of the ECO (its hold and setup goals and the frozen check),
+       run 14
 
 The plan's own clock insertion and skew scripts stay, because the command's clock figures count
 only the level's registers and leave out the macros' clock pins, which the specification's

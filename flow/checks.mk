@@ -21,6 +21,22 @@ checks: $(CHECKS)
 check-scan-shift: final
 	scripts/scan_shift.sh $(if $(SCAN_NETLIST),-n $(SCAN_NETLIST)) -o build/scan_shift $(FINAL_ODB)
 
+# Scan shift again with the routed delays of the shift mode, at FF and at SS
+# side by side
+ROUTED_SPEF ?= build/nhr/route/nhr_route.spef
+
+.PHONY: check-scan-shift-sdf
+check-scan-shift-sdf: final
+	@status=0; \
+	for corner in FF SS; do \
+	  scripts/scan_shift.sh -s $$corner -p $(ROUTED_SPEF) -o build/scan_shift_sdf_$$corner $(FINAL_ODB) \
+	    > build/scan_shift_sdf_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in FF SS; do tail -3 build/scan_shift_sdf_$$corner.log; done; \
+	grep -q '^SCAN SHIFT PASS' build/scan_shift_sdf_FF.log && grep -q '^SCAN SHIFT PASS' build/scan_shift_sdf_SS.log || status=1; \
+	exit $$status
+
 # Memory BIST on the final netlist, clean and with one stuck bit, each run
 # followed by the reload and the release to lookups
 check-bist-netlist: final
@@ -47,8 +63,11 @@ check-final-floorplan: final
 
 # Hand-off views read back in fresh openroad and sta sessions, as the chip
 # team would read them
-check-views: views
-	scripts/check_views.sh $(VIEWS_DIR)
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_VIEWS_TARGET := $(if $(filter $(ECO_VIEWS_DIR),$(CHECK_VIEWS_DIR)),eco-views,views)
+
+check-views: $(CHECK_VIEWS_TARGET)
+	scripts/check_views.sh $(CHECK_VIEWS_DIR)
 
 # No control output unknown after reset, in Icarus on the RTL
 check-four-state:
@@ -65,10 +84,12 @@ IR_DOC ?= doc/ir.rst
 
 .PHONY: drop-map ir-results
 
+IR_CONFIG ?= $(SIGNOFF_CONFIG)
+
 drop-map:
-	$(PYTHON_EXE) scripts/drop_map.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --commit $(IR_COMMIT) \
-	  --label "$(IR_LABEL)" --out $(DROP_MAP)
+	$(PYTHON_EXE) scripts/drop_map.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --config $(IR_CONFIG) \
+	  --commit $(IR_COMMIT) --label "$(IR_LABEL)" --out $(DROP_MAP)
 
 ir-results: drop-map
-	$(PYTHON_EXE) scripts/ir_results.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --commit $(IR_COMMIT) \
-	  --label "$(IR_LABEL)" --map $(DROP_MAP) $(if $(IR_RATES),--rates $(IR_RATES)) --out $(IR_DOC)
+	$(PYTHON_EXE) scripts/ir_results.py --run $(SIGNOFF_RUN) --odb $(FINAL_ODB) --config $(IR_CONFIG) \
+	  --commit $(IR_COMMIT) --label "$(IR_LABEL)" --map $(DROP_MAP) $(if $(IR_RATES),--rates $(IR_RATES)) --out $(IR_DOC)

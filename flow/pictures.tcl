@@ -1,7 +1,12 @@
 # Layout picture of the final nhr database, for runs/
 
-read_db build/nhr/final/nhr_final.odb
+set final_odb build/nhr/final/nhr_final.odb
 set out_dir build/nhr/final
+if {[info exists ::env(FINAL_ODB)]} {
+  set final_odb $::env(FINAL_ODB)
+  set out_dir [file dirname $final_odb]
+}
+read_db $final_odb
 
 # Drawn headless on Qt's offscreen platform. The layout picture shows the
 # macros, the cell density as a heat map and the clock nets, with the

@@ -9,6 +9,15 @@ if {[info exists ::env(VIEWS_DIR)]} {
 }
 file mkdir $out_dir
 
+set final_odb build/nhr/final/nhr_final.odb
+if {[info exists ::env(FINAL_ODB)]} {
+  set final_odb $::env(FINAL_ODB)
+}
+set routed_spef build/nhr/route/nhr_route.spef
+if {[info exists ::env(ROUTED_SPEF)]} {
+  set routed_spef $::env(ROUTED_SPEF)
+}
+
 proc microns {value} {
   format %.3f [ord::dbu_to_microns $value]
 }
@@ -71,7 +80,7 @@ proc inside {box rect} {
 
 switch $::env(VIEW) {
   abstract {
-    read_db build/nhr/final/nhr_final.odb
+    read_db $final_odb
     set block [ord::get_db_block]
     set lef_path $out_dir/nhr.lef
     write_abstract_lef -bloat_occupied_layers $lef_path
@@ -186,7 +195,7 @@ switch $::env(VIEW) {
   }
 
   scan {
-    read_db build/nhr/final/nhr_final.odb
+    read_db $final_odb
     set block [ord::get_db_block]
     set reference_file build/nhr/place/scan_chains.txt
     if {[info exists ::env(SCAN_CHAINS)]} {
@@ -354,9 +363,9 @@ switch $::env(VIEW) {
         read_liberty -corner $corner $lib
       }
     }
-    read_db build/nhr/final/nhr_final.odb
+    read_db $final_odb
     foreach corner {SS TT FF} {
-      read_spef -corner $corner build/nhr/route/nhr_route.spef
+      read_spef -corner $corner $routed_spef
     }
     set ::clock_tree_built 1
     read_sdc $sdc_dir/$mode.sdc
@@ -429,8 +438,8 @@ switch $::env(VIEW) {
     foreach lib [concat $liberty($corner) $macro_liberty] {
       read_liberty $lib
     }
-    read_db build/nhr/final/nhr_final.odb
-    read_spef build/nhr/route/nhr_route.spef
+    read_db $final_odb
+    read_spef $routed_spef
     set ::clock_tree_built 1
     read_sdc $out_dir/views.sdc
     write_timing_model -library_name nhr_$corner -cell_name nhr $out_dir/nhr_$corner.lib

@@ -192,11 +192,34 @@ def check_database(report, odb):
 
 # Bumps and feed points
 
-def read_sources(config):
+def merge_settings(own, included):
+    for key, value in included.items():
+        if key not in own:
+            own[key] = value
+        elif isinstance(own[key], dict) and isinstance(value, dict):
+            merge_settings(own[key], value)
+        elif isinstance(own[key], list) and isinstance(value, list):
+            own[key] = value + own[key]
+    return own
+
+
+# A configuration with the files that it includes, as sign-off reads it
+def read_configuration(config):
     if not os.path.isfile(config):
         raise InputError(f"{config} is missing")
     with open(config, "rb") as stream:
-        settings = tomllib.load(stream)
+        try:
+            settings = tomllib.load(stream)
+        except tomllib.TOMLDecodeError as error:
+            raise InputError(f"{config} is not TOML: {error}") from None
+    included = settings.pop("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        merge_settings(settings, read_configuration(path))
+    return settings
+
+
+def read_sources(config):
+    settings = read_configuration(config)
     sources = settings.get("power", {}).get("sources", {})
     for net in RAILS:
         if not sources.get(net):

@@ -8,7 +8,6 @@ import os
 import re
 import sys
 import textwrap
-import tomllib
 
 import numpy
 
@@ -43,16 +42,6 @@ def check_item(report, check, item):
         if entry.get("name") == item:
             return entry
     raise InputError(f"report.json has no item {item} under the check {check}")
-
-
-def read_settings(path):
-    if not os.path.isfile(path):
-        raise InputError(f"{path} is missing")
-    with open(path, "rb") as stream:
-        try:
-            return tomllib.load(stream)
-        except tomllib.TOMLDecodeError as error:
-            raise InputError(f"{path} is not TOML: {error}") from None
 
 
 def read_instances(folder):
@@ -190,14 +179,13 @@ def results(arguments):
     run = os.path.normpath(arguments.run)
     label = arguments.label or run
     report = drop_map.read_report(run)
-    settings = read_settings(arguments.config)
+    settings = drop_map.read_configuration(arguments.config)
     power = settings.get("power")
     if not power or "workload" not in power:
         raise InputError(f"{arguments.config} has no [power] workload")
-    include = settings.get("include")
-    limits = read_settings(include).get("limits", {}) if include else {}
+    limits = settings.get("limits", {})
     if "ir_drop_pct" not in limits:
-        raise InputError(f"{include or arguments.config} has no [limits] ir_drop_pct")
+        raise InputError(f"{arguments.config} and its includes have no [limits] ir_drop_pct")
 
     # Inputs, and their agreement with the run
     bench_run = power["workload"].removeprefix("test=")
