@@ -7,14 +7,11 @@ odb = "build/nhr/eco/nhr_eco.odb"
 gds = "build/nhr/eco/nhr_eco.gds"
 
 # The ECO adds hold buffers in free sites and routes their nets. Fill comes
-# out before the buffers are placed and is laid again after routing, so a
-# fill cell may be gone or of another width where a buffer or its neighbour
-# now stands.
+# out before the buffers are placed and is laid again after routing; the
+# placement item does not count fill, so no fill cell needs an exception.
 [frozen]
 start = "build/nhr/final/nhr_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["FILLER_*"]
-reason = "fill is taken out for the hold buffers and laid again around them after routing"
 
 # Hold margin kept inside the block for the chip's flat timing, and the
 # setup that the buffers may spend
