@@ -90,6 +90,29 @@ With macro 5 never failing, the clean run passed and the fault run failed::
 The script also fails when a tool, the database or a tb/models model is missing, when Verilator
 cannot build, when a run passes its time-out, or when a run prints no pass line.
 
+Scan shift with routed delays
+-----------------------------
+
+For release 1.1 we also tried the shift bench with an SDF of the routed database, written in
+OpenROAD in the shift mode at FF and at SS (``scripts/scan_shift.sh -s FF|SS``,
+``make check-scan-shift-sdf``). The script copies the kit models with a time unit of 1 ps,
+because Icarus reads SDF values in the unit of the annotated module, and leaves out the 100 ps
+flop output delay. Icarus takes the unconditional IOPATH entries and the INTERCONNECT entries.
+On release 1.0's database it annotated 47,741 IOPATH entries at FF (44,719 at SS) in 27,664
+cells and 65,980 INTERCONNECT entries. It dropped the 55,619 COND entries, whose expressions
+Icarus cannot parse, and gave the XOR and XNOR arcs of the LVT and SLVT cells, which have COND
+entries alone, one entry spanning them. The macros' clock-to-output arcs, the wires to outputs
+that the bench leaves open and every timing check were dropped too. Icarus runs no timing
+checks, so such a run catches a race against zero hold time, not the cells' hold values.
+
+Neither run finished. Both had printed nothing after almost four hours of one
+core each, so the SDF annotation or the delayed shift itself is too slow in Icarus at this size.
+Earlier tries of the same runs stopped on 45 ``Could not find intermodpath!`` errors from wires
+to open outputs, which the script now drops. The check is not part of ``make signoff`` and has
+not been seen to fail on a bad input (a copy of the FF SDF with 400 ps added on one clock wire
+of chain 0 ran no further than the clean run). The scan shift and BIST checks of release 1.1 stay
+without delays.
+
 Not covered
 -----------
 

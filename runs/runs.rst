@@ -22,6 +22,7 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 11     make signoff, clean     sign-off    +21.9   0       +1.4    0         0      20,712       27,657
 12     make signoff, clean     sign-off    +21.9   0       +1.4    0         0      20,712       27,657
 13     hold touch-up, release  sign-off    +21.6   0       +4.5    0         0      20,713       27,664
+14     hold ECO on run 13      sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -34,9 +35,11 @@ the whole ``signoff run``, worst over the three modes (TNS is the setup misses' 
 was built with ``make final`` on the cached build, run 11 by one ``make signoff`` from a clean
 checkout of ``35a55ee``, run 12 by one ``make signoff`` from a clean checkout of ``2f7219d``, which
 rebuilt run 11's database exactly, and run 13, the run of release 1.0, by one ``make signoff``
-from a clean checkout of ``0ea67c2``.
+from a clean checkout of ``0ea67c2``. Run 14 is the hold ECO of release 1.1, built by the steps
+of ``make eco`` on run 13's final database and signed off in both configurations from a checkout
+with the files of ``10f6d7b``.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
 hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
-run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial).
+run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (run 14 and its trials).

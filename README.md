@@ -6,7 +6,7 @@ merges an MPLS label stack of up to 14 entries and returns the result under cred
 stages and commits entries through a 250 MHz register port; memory BIST and 16 scan chains are
 built in. The block is `nhr`, flat, in ASAP7 at 1.0 GHz.
 
-![Routed nhr: macros, cell density and clock nets](runs/layout_run13.png)
+![Routed nhr after the hold ECO: macros, cell density and clock nets](runs/layout_run14.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (architecture, sizes, floorplan, power grid
 and clocks) and [doc/interface.rst](doc/interface.rst) (ports, registers and timing); the review
@@ -16,67 +16,90 @@ table is [doc/design_review.rst](doc/design_review.rst), the protocol models are
 
 ## Status
 
-Release 1.0 is signed off. Run 13 is one `make signoff THREADS=8` from a clean checkout of
-commit `0ea67c2` with an empty build folder: synthesis to GDS, the hand-off views, the whole
-`signoff run` and every own check, in 2 h 53 min (it shared the cores with other runs for most
-of that). It gave SIGNOFF PASS (29 checks passed, the recorded figures matched 40 of 40) and
-`make signoff: all passed`, with `signoff/pending` empty. Every target below is met in every
-mode at every corner, and the table is that run's. A second whole `signoff run --record` on the
-same database wrote its figures into `runs/signoff.csv` (SIGNOFF PASS, 28 passed), and
-`signoff run --release` on it, from a checkout of `447215f`, gave SIGNOFF PASS (29 passed, record
-40 of 40). The release commit differs from `0ea67c2` only in the records and documents that
-describe run 13.
+Releases are named by commit. Release 1.0 is commit `a48bdec`; a tag `v1.0` was made on that
+commit in the working repository as a convenience only, and the landed repository carries no
+tags. Release 1.1 is a hold ECO on the routed 1.0 database (`eco/`, record in
+[runs/eco.rst](runs/eco.rst)). It adds 719 hold buffers in free sites and routes their
+nets, with every cell, pin and clock cell of 1.0 in place, and takes hold at FF from +4.5 ps to
++13.0 ps in every mode.
 
-| Target | Specification | Measured (run 13) | Check |
+Run 14 is that ECO, built by the committed driver's steps on run 13's final database (the 1.0
+database, which `make` rebuilds exactly), and signed off in both configurations from a scratch
+checkout of commit `10f6d7b`: `signoff/nhr.toml` on the 1.0 database gave SIGNOFF PASS (29
+passed, record 40 of 40), and `signoff/nhr_eco.toml` on the ECO database, with the frozen fix of
+`940a147`, gave SIGNOFF PASS (30 passed, goals 10 of 10, frozen 7 of 7, record 40 of 40).
+Every own check passed on the ECO database (four-state reset, scan shift through the 16 chains,
+memory BIST on the netlist clean and with a stuck bit, SLVT share, clock tree, clock-cell drop,
+floorplan, views read back and compared with 1.0's). The table is run 14's; the figures that the
+ECO changed are marked. What has not run yet is the one `make signoff` from a clean checkout that
+builds 1.0 and the ECO together, so 1.1 is not yet released.
+
+| Target | Specification | Measured (run 14) | Check |
 |---|---|---|---|
 | Throughput | at least 893 Mpps | 983.4 Mpps (workload), 983.3 Mpps (virus) | sign-off bench |
 | Latency | at most 22 cycles | 15 cycles | sign-off bench |
 | Bench, gate-level simulation | every run passes | 16 of 16 items on RTL (12 runs), 24 of 24 on the netlists | sign-off |
 | Mutants, coverage | 85% and 70% of mutants, 90% of lines and branches | 100% and 100%; 100% lines, 100% branches (one exclusion) | sign-off |
-| Setup at SS, 1.0 GHz | no negative slack in any mode | +21.6 ps (func and BIST), +1,581.5 ps (shift at 100 MHz) | sign-off |
-| Hold at FF | no negative slack in any mode | +4.5 ps (func, BIST and shift) | sign-off |
+| Setup at SS, 1.0 GHz | no negative slack in any mode (1.1: at least +18 ps) | +23.6 ps (func and BIST), +1,552.7 ps (shift at 100 MHz); changed by the ECO (1.0: +21.6 and +1,581.5 ps) | sign-off |
+| Hold at FF | no negative slack in any mode (1.1: at least +10 ps) | +13.0 ps (func, BIST and shift); +17.5 ps at TT; changed by the ECO (1.0: +4.5 ps) | sign-off |
 | Clock slew at TT | at most 60 ps at registers | 28.9 ps | sign-off |
-| Clock insertion delay | at most 350 ps, SRAM pins counted | 297.3 ps at SS, 245.1 at TT, 220.2 at FF | `make check-clock-tree` |
+| Clock insertion delay | at most 350 ps, SRAM pins counted | 297.4 ps at SS, 245.2 at TT, 220.3 at FF | `make check-clock-tree` |
 | Clock skew | at most 80 ps, SRAM pins counted | 56.6 ps at SS, 52.3 at TT, 52.4 at FF | `make check-clock-tree` |
-| Static IR drop | 21 mV a rail at 1.25 times the virus power (2.4% at it) | 4.80 mV VDD, 4.85 mV VSS (0.69%) at 60.8 mW; 6.1 mV at 1.25 times | sign-off |
-| Drop at clock buffers and gates | 14 mV at 1.25 times the virus power, both rails added | 9.36 mV (11.70 mV at 1.25 times) | `make check-clock-drop` |
-| SLVT share | at most 32% of cells | 14.9% | `make check-slvt` |
-| Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops; all shift on the final netlist | `make check-scan-shift` |
+| Static IR drop | 21 mV a rail at 1.25 times the virus power (2.4% at it) | 4.89 mV (0.70%) at 61.1 mW, worst rail; changed by the ECO (1.0: 4.85 mV at 60.8 mW) | sign-off |
+| Drop at clock buffers and gates | 14 mV at 1.25 times the virus power, both rails added | 9.42 mV (11.77 mV at 1.25 times); changed by the ECO (1.0: 9.36 mV) | `make check-clock-drop` |
+| SLVT share | at most 32% of cells | 14.5% (4,116 of 28,383 cells); changed by the ECO (1.0: 14.9%) | `make check-slvt` |
+| Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops; all shift on the ECO netlist | `make check-scan-shift` |
 | Memory BIST | passes in simulation on the final netlist | done and pass on all ten macros; with bit 40 of transport bank 1 stuck at 1, fail on that macro alone at address 33; 7 lookups correct after the reload (Verilator, no delays) | `make check-bist-netlist` |
 | Reset | no control output unknown after reset | passes (Icarus, four states) | `make check-four-state` |
-| Outline, utilization | aspect 1.0 to 1.2, 50% at start; die 40,000 to 41,000 um2 | 1.2 (180.8 x 216.8 um core), 50.0% at start, 53.2% routed; die 40,933.8 um2 | sign-off, `make check-final-floorplan` |
-| Signals on M1 to M7 | no signal above M7 | M2 to M7, global route overflow 0 (12.15% of tracks) | sign-off, floorplan check |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (162,689 markers in the rules that stock blocks break), LVS pass | sign-off |
-| Cells | at most 62,000 | 22,762 synthesized, 23,445 placed, 27,664 routed | sign-off, runs table |
+| Outline, utilization | aspect 1.0 to 1.2, 50% at start; die 40,000 to 41,000 um2 | 1.2 (180.8 x 216.8 um core), 50.0% at start, 53.3% routed; die 40,933.8 um2 | sign-off, `make check-final-floorplan` |
+| Signals on M1 to M7 | no signal above M7 | M2 to M7 | sign-off, floorplan check |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (162,720 markers in the rules that stock blocks break), LVS pass | sign-off |
+| Cells | at most 62,000 | 22,762 synthesized, 23,445 placed, 28,383 routed; changed by the ECO (1.0: 27,664 routed) | sign-off, runs table |
+| Frozen from 1.0 | ports, pins, pin order, outline, clock tree, placement, logic | 0 changes in each; 719 cells added, none removed, resized or moved; 1,495 nets rerouted | sign-off (ECO configuration) |
 
 The power comes from the power virus (`+test=virus`). Paths through the SRAMs rest on their
 typical-only timing views with a 10% derate, and the SRAM power on the fakeram Liberty views,
 which charge about 2.85 mW an instance whatever the access rate (31.0 mW against 18.8 mW from the
 specification's access figures), so those figures and the drop are estimates. The runs are
-listed in [runs/runs.rst](runs/runs.rst), with a record of each; this session's are in
-[runs/closure.rst](runs/closure.rst).
+listed in [runs/runs.rst](runs/runs.rst), with a record of each.
+
+## Release 1.1
+
+Release 1.1 hands chip integration the same kinds of views as 1.0, written by `make eco-views`
+from the ECO database into `build/nhr/eco/views`. Against 1.0's (`make check-compare-views`,
+run 14), the LEF, the pin order and the scan chain list are equal; the netlist has 719 more
+buffers and no other change; and the timing models differ only in values (every arc moves a little; the largest change is on `req_service[0]`, behind new hold buffers, with 34.7 ps more setup and 32.0 ps less hold required at SS). Hold
+inside the block now carries the margin that flat timing of a top in this kit has been seen to
+take, so the chip no longer needs to time hold flat through the block because of it; flat timing
+stays good practice before tape-out. It is not yet released: the one `make signoff` from a clean
+checkout that builds 1.0 and the ECO and signs off both has not run.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) hands chip integration the GDS, the LEF, Liberty at SS, TT and FF, the
-scan-inserted netlist and SPEF, an SDC for each mode, the pin order and the scan chain list, all
-written by `make views` from run 13's final database, with the IR results in
-[doc/ir.rst](doc/ir.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
-Since run 11 it adds one flow step and no design change: a hold touch-up in scan shift on the
-extracted routed wires, which took shift hold at FF from +1.4 ps back to +4.5 ps, above run 9's
-+3.9 ps, for 7 cells and 0.3 ps of setup. Run 12, the same `make signoff` from a clean checkout
-of `2f7219d` without the touch-up, also gave SIGNOFF PASS with every own check passing.
+Release 1.0 (commit `a48bdec`) hands chip integration the GDS, the LEF, Liberty at SS, TT and FF,
+the scan-inserted netlist and SPEF, an SDC for each mode, the pin order and the scan chain list,
+all written by `make views` from run 13's final database. Run 13 was one `make signoff
+THREADS=8` from a clean checkout of `0ea67c2`, 2 h 53 min, SIGNOFF PASS (29 passed, record 40 of
+40) with every own check passing, and `signoff run --release` on its database from a checkout of
+`447215f` gave SIGNOFF PASS. Its hold at FF is +4.5 ps in every mode and its setup at SS
++21.6 ps.
 
 ## Open items
 
+- Release 1.1 needs one `make signoff` from a clean checkout that builds 1.0 and the ECO and
+  gives SIGNOFF PASS in both configurations with every own check passing. Run 14 built the ECO
+  on run 13's database and signed it off, but that one command has not run.
+- Scan shift with routed delays (`make check-scan-shift-sdf`, Icarus with an SDF of the shift
+  mode at FF and at SS) did not finish: Icarus had not printed its first line after almost four
+  hours on release 1.0's database, so the shift check on the netlist stays without delays
+  ([runs/netlist_sim.rst](runs/netlist_sim.rst)). The SDF check has not been seen to fail on a
+  bad input either.
 - The bump pad is taken as 20 um square, so that three straps of its net lie under each bump;
   the chip must provide at least that (doc/integration.rst).
 - The SRAM power entries cannot go below zero, and the fakeram views carry their own clock pin
   power, so sign-off charges the macros 12.2 mW above the specification's access power; the drop
   figures are high by that much current.
-- The memory BIST and scan shift netlist runs have no delays (no SDF is read).
-- Hold at FF is +4.5 ps inside the block; flat timing of a top can read it a few ps worse, so
-  the chip should time hold flat through the block (doc/integration.rst).
+- The memory BIST and scan shift netlist runs have no delays.
 
 ## RTL freeze
 
@@ -97,9 +120,12 @@ also needs Debian's `rumur`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage, saved under `build/nhr/STAGE` |
 | `make views` | GDS, LEF, Liberty by corner, netlist, SPEF, constraints, pin order and scan chains under `build/nhr/views` |
 | `make check-views` | the views read back in fresh openroad and sta sessions, as the chip team would |
-| `make signoff` | everything to GDS and the views, the whole `signoff run`, the own checks, the IR results and the pictures; 2 h 21 min on 8 threads (run 12) and 2 h 53 min (run 13), each sharing the cores with other runs |
+| `make eco`, `make eco-views` | release 1.1: the hold ECO on the 1.0 database, its GDS and views under `build/nhr/eco` |
+| `make hold-paths`, `make check-compare-views` | the worst hold endpoints of each mode on 1.0 and 1.1, and 1.1's views compared with 1.0's |
+| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database; not yet run as one command for 1.1 (1.0 alone: 2 h 53 min on 8 threads, run 13) |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
 | `make check-scan-shift`, `make check-bist-netlist` | scan shift (Icarus) and memory BIST (Verilator) on the final netlist, without delays |
+| `make check-scan-shift-sdf` | scan shift with the routed delays of the shift mode at FF and at SS; not in `make signoff`, since it has not finished |
 
 `THREADS` (default 8) is pinned so that runs repeat.
