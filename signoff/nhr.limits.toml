@@ -36,6 +36,16 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# Scan capture for the stuck-at test patterns: one capture pulse with scan
+# enable low and test mode high, at the shift rate. Optional, since only a
+# configuration that times the capture names this mode.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
 # Generated clocks take their master's period.
 [[timing.clock]]
 name = "*"
