@@ -335,7 +335,41 @@ error counts in one cycle at all four levels       all four counters count
 Test mode
 ---------
 
-In scan shift ``test_mode`` and ``scan_en`` are high and ``clk`` runs at 100 MHz. Every flop,
-the register port's included, is then on ``clk``, clock gates are open and the reset
-synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` must be held high. Sixteen chains run
-from ``scan_in[k]`` to ``scan_out[k]``; their order is listed with the hand-off netlist.
+With ``test_mode`` high every flop, the register port's included, is on ``clk``: the test clock
+mux takes the register port's flops off ``reg_clk``, the clock gates are held open through their
+test pin and the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` reach the
+synchronous resets of their domains directly. ``reg_clk`` then clocks nothing and is held low.
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, 316 or 317 flops each. Their order is
+listed with the hand-off netlist, position 0 next to ``scan_in``. The library's scan flop has
+only an inverted output, so each flop inverts the bit that it passes on.
+
+A stuck-at test is a sequence of patterns, each a load of the chains followed by one capture
+cycle. Every cycle is 10 ns long (100 MHz). The tester applies its inputs at 0 ns, strobes the
+outputs at 4 ns and pulses ``clk`` high from 5 ns to 10 ns.
+
+===========  =========  ===========  ===================  =============================================
+Phase        scan_en    test_mode    rst_n, reg_rst_n     Other inputs and outputs
+===========  =========  ===========  ===================  =============================================
+load/unload  1          1            1                    ``scan_in`` driven and ``scan_out`` strobed
+                                                          every cycle, 317 cycles, other inputs 0
+capture      0          1            driven by the        every input driven, every output strobed,
+                                     pattern              one ``clk`` pulse
+===========  =========  ===========  ===================  =============================================
+
+Each load overlaps the unload of the pattern before it, so the first bit that ``scan_out[k]``
+shows in a load is the captured bit of position 316 or 315 of chain k, and a chain of 316 flops
+takes one padding bit first. The first two loads of a test, with no capture between them, are the
+chain test, which shifts 0011 repeated through every chain. The patterns are delivered in STIL
+(IEEE 1450), with the chains, the inversion of each link, the procedures above and the expected
+values, X where a value is not to be compared.
+
+Stuck-at coverage is given two ways. The block's own figure counts the ports as driven and strobed
+by the tester, as above. The chip's figure drives only ``test_mode``, ``scan_en``, ``clk`` and
+``scan_in``, holds both resets high and strobes only ``scan_out``, which is what the chip sees of
+the block without a wrapper.
+
+With the resets bypassed, a low ``rst_n`` or ``reg_rst_n`` in a capture cycle resets its domain's
+flops at that ``clk`` edge, as a synchronous reset would. Both must be high in every shift cycle,
+or the chain would load reset values. The macros' enables come from flops in the chains, so a
+macro is written in any shift or capture cycle in which they happen to be high. The tables are
+therefore undefined after a test, and software reloads them, as after memory BIST.
