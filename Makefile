@@ -44,7 +44,7 @@ test: ci
 ECO_CONFIG := signoff/nhr_eco.toml
 ECO_CHECK_VARS := FINAL_ODB=$(ECO_DIR)/nhr_eco.odb SIGNOFF_RUN=build/signoff/nhr_eco \
   CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) IR_CONFIG=$(ECO_CONFIG) ROUTED_SPEF=$(ECO_DIR)/nhr_eco.spef
-ECO_OWN_CHECKS := $(CHECKS) check-compare-views hold-paths drop-map ir-results eco-pictures
+ECO_OWN_CHECKS := $(CHECKS) check-scan-shift-sdf check-compare-views hold-paths drop-map ir-results eco-pictures
 
 signoff:
 	@mkdir -p build && date +%s > build/signoff_started

@@ -93,25 +93,125 @@ cannot build, when a run passes its time-out, or when a run prints no pass line.
 Scan shift with routed delays
 -----------------------------
 
-For release 1.1 we also tried the shift bench with an SDF of the routed database, written in
-OpenROAD in the shift mode at FF and at SS (``scripts/scan_shift.sh -s FF|SS``,
-``make check-scan-shift-sdf``). The script copies the kit models with a time unit of 1 ps,
-because Icarus reads SDF values in the unit of the annotated module, and leaves out the 100 ps
-flop output delay. Icarus takes the unconditional IOPATH entries and the INTERCONNECT entries.
-On release 1.0's database it annotated 47,741 IOPATH entries at FF (44,719 at SS) in 27,664
-cells and 65,980 INTERCONNECT entries. It dropped the 55,619 COND entries, whose expressions
-Icarus cannot parse, and gave the XOR and XNOR arcs of the LVT and SLVT cells, which have COND
-entries alone, one entry spanning them. The macros' clock-to-output arcs, the wires to outputs
-that the bench leaves open and every timing check were dropped too. Icarus runs no timing
-checks, so such a run catches a race against zero hold time, not the cells' hold values.
+``scripts/scan_shift.sh -s FF|SS`` (``make check-scan-shift-sdf`` runs both corners side by
+side) writes an SDF of the routed database and its SPEF in OpenROAD, in the shift mode, and
+runs the same bench with ``$sdf_annotate``. The kit models are copied with a time unit of 1 ps,
+because Icarus reads SDF values in the unit of the annotated module, and without the 100 ps flop
+output delay. Icarus takes the unconditional IOPATH entries and the INTERCONNECT entries. The
+55,619 COND entries, whose expressions Icarus cannot parse, are dropped, and the XOR and XNOR
+arcs of the LVT and SLVT cells, which have COND entries alone, get one entry spanning them. The
+macros' clock-to-output arcs, the wires to outputs that the bench leaves open and every timing
+check are dropped too. Icarus runs no timing checks, so the run catches a race against zero
+hold time, not against the cells' hold values.
 
-Neither run finished. Both had printed nothing after almost four hours of one
-core each, so the SDF annotation or the delayed shift itself is too slow in Icarus at this size.
-Earlier tries of the same runs stopped on 45 ``Could not find intermodpath!`` errors from wires
-to open outputs, which the script now drops. The check is not part of ``make signoff`` and has
-not been seen to fail on a bad input (a copy of the FF SDF with 400 ps added on one clock wire
-of chain 0 ran no further than the clean run). The scan shift and BIST checks of release 1.1 stay
-without delays.
+Why the release 1.1 runs never finished
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For release 1.1 both corners printed nothing in almost four hours of one core each. We took
+the run apart on run 15's clock-tree database (``nhr_cts.odb``), with the netlist that the script
+writes from it (27,001 cells and 4,500 taps) and an SDF at FF from placement-estimated
+parasitics (30.5 MB as written, 11.4 MB after the filter, 48,976 IOPATH and 65,317
+INTERCONNECT entries). Each phase ran on one core under a ``timeout``, with at most two runs
+side by side.
+
+=========================================  ==============  ===========  ============
+Phase                                      Wall time       Peak memory  Output
+=========================================  ==============  ===========  ============
+Kit models alone, compile (606 cells)      0.4 s           49 MB        775 B
+Kit models alone, vvp of an empty top      0.0 s           7 MB
+Every cell type once, compile and vvp      4.8 s, 2.3 s    327 MB       27 MB
+Netlist without SDF, compile               8.8 s           979 MB       97 MB
+Netlist without SDF, vvp load              8.6 s           437 MB
+Netlist without SDF, 20 shifts             1.2 s more      437 MB
+Annotation, 6,750 cells' IOPATH only       16.7 s          437 MB
+Annotation, 13,500 cells' IOPATH only      41.4 s          437 MB
+Annotation, all 48,976 IOPATH only         133 s           437 MB
+Annotation, 8,164 INTERCONNECT only        50 s            439 MB
+Annotation, 16,329 INTERCONNECT only       101 s           440 MB
+Annotation, whole SDF                      500 s           450 MB
+951 shifts after IOPATH only               458 s           437 MB       PASS
+951 shifts after the whole SDF             101 s           450 MB       16 chains X
+=========================================  ==============  ===========  ============
+
+The cell models, their specify blocks and primitives cost seconds, and so does the netlist
+without delays. Annotation is the phase that grows. Icarus finds every CELL instance and every
+INTERCONNECT pin by a linear search of the top scope, so an INTERCONNECT entry costs about
+6 ms here, and a cell's IOPATH entries cost more the further down the scope its instance sits.
+The SDF's size matters only through its entry count.
+
+That search explains the four hours. The netlist written from a routed database holds 571,872
+instances, 544,208 of them fill and tap cells without pins, so the top scope is 18 times larger.
+On run 15's final database the annotation read its SDF at 955 bytes a second against 12 to 16 kB
+a second on the clock-tree netlist. That rate gives 1.8 hours for the INTERCONNECT entries, and
+the cells, scaled by the size of the scope, add about 0.7 hours, so the annotation alone takes
+about 2.4 hours on an idle core, and longer with both corners and the sign-off runs sharing the
+machine. The three-hour time-out could not end it either, because vvp acts on SIGTERM only
+between events and ``$sdf_annotate`` is a single call. A ``kill -TERM`` on that run was ignored,
+and it took SIGKILL to stop it.
+
+The last row of the first table shows a second fault, which would have failed the run once it
+got past the annotation. Icarus 13 scales every INTERCONNECT delay by the time unit of the last
+scope that it compiled, which is one of the bench's (1 ns), and not by the netlist's 1 ps. Every
+wire was 1,000 times too long. The 16.5 ps wire to the SE pin of
+``u_core.snapshot_counters[76]_reg``, for example, held that pin at X for the first 16.5 ns. The
+IOPATH delays sit in the cells' own scopes and were right, which is why the run with IOPATH
+entries alone passed.
+
+The script now leaves the fill and tap cells out of the netlist copy for Icarus, compiles a copy
+of the bench with a unit of 1 ps, and sends SIGKILL a minute after SIGTERM. Its time-out (``-t``,
+3 hours by default) reports whether the annotation had finished. Run 15's final database, one
+core a run, FF and SS side by side (the annotation time is from the failing run below, which ran
+alone):
+
+==============================  ============================  =================
+Run 15, final database          Before                        After
+==============================  ============================  =================
+Instances given to Icarus       571,872                       27,664
+Annotation at FF                about 2.4 h (extrapolated)    517 s
+Whole script, FF                stopped by hand after 851 s   1,274 s, PASS
+Whole script, SS                not run                       1,258 s, PASS
+Peak memory                     1.9 GB                        1.1 GB
+==============================  ============================  =================
+
+The after runs annotated 47,741 IOPATH entries at FF (44,719 at SS) in 27,664 cells and 65,980
+INTERCONNECT entries, with shift hold at +4.2 ps at FF and +13.8 ps at SS in OpenSTA::
+
+    SDF annotation gave 0 errors and 0 warnings
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts) with routed delays at FF
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts) with routed delays at SS
+
+The same script on run 15's hold ECO database (``nhr_eco.odb`` and its SPEF, 28,383 cells,
+542,704 fill and tap cells left out) annotated 48,460 IOPATH entries at FF (45,438 at SS) and
+66,699 INTERCONNECT entries and passed at both corners, in 1,372 s at FF and 1,346 s at SS. A
+full shift of the 16 chains with routed delays therefore takes 21 to 23 minutes on one core,
+about 9 to 10 minutes of it annotation.
+
+The SDF check seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We gave the script a copy of the FF SDF of run 15's final database, made with
+``tests/cases/scan_shift_sdf/late_clock_leaf.awk``, which adds 300 ps to the clock wire of
+``u_core.snapshot_counters[93]_reg``, position 100 of chain 0. That flop and position 99 hang
+off the same leaf (``clkbuf_leaf_35_clk_tap_net``), and OpenSTA gives the link between them
++15.8 ps of hold slack at FF (28.6 ps from CLK to QN, 0.1 ps of wire, 4.9 ps of library hold).
+The note in that folder gives the commands. The run took 1,248 s and failed on chain 0 alone::
+
+    FAIL chain  0: 316 flops, 96011 of 201296 bits wrong, first: scan_out after 316 shifts is 1, expected 0
+    PASS chain  1: 317 flops, 201930 bits checked
+    SCAN SHIFT FAIL (1 of 16 chains)
+
+Not checked with delays
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Icarus runs no timing checks, so a link fails here only when its data changes before the
+  late clock edge. A link that misses the library hold time by less than that still passes.
+- The COND entries are lost, so each arc takes its unconditional delay (or the span of its COND
+  entries for XOR and XNOR), and the macros' outputs have no delay.
+- The 1 ps copy of the bench works around Icarus 13's choice of scope. The script checks the
+  bench's unit and its single delay, but cannot see which scope Icarus takes. The clean runs,
+  which fail with X when the wires are 1,000 times too long, are what show it right.
+- Release 1.1's ``make signoff`` (run 15) ran only the zero-delay shift. ``make signoff`` runs the
+  shift with routed delays on the ECO database from the next release on.
 
 Not covered
 -----------

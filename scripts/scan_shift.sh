@@ -18,7 +18,8 @@ out=""
 corner=""
 spef=$repo/build/nhr/route/nhr_route.spef
 given_sdf=""
-while getopts n:c:o:s:p:f: option; do
+limit=""
+while getopts n:c:o:s:p:f:t: option; do
   case $option in
     n) netlist=$(realpath -m "$OPTARG") ;;
     c) chain_file=$(realpath -m "$OPTARG") ;;
@@ -26,7 +27,8 @@ while getopts n:c:o:s:p:f: option; do
     s) corner=$OPTARG ;;
     p) spef=$(realpath -m "$OPTARG") ;;
     f) given_sdf=$(realpath -m "$OPTARG") ;;
-    *) fail "usage: $0 [-n netlist] [-c chain file] [-o output folder] [-s FF|SS [-p SPEF] [-f SDF]] [database]" ;;
+    t) limit=$OPTARG ;;
+    *) fail "usage: $0 [-n netlist] [-c chain file] [-o output folder] [-s FF|SS [-p SPEF] [-f SDF] [-t seconds]] [database]" ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -58,6 +60,9 @@ if [ -n "$corner" ]; then
 elif [ -n "$given_sdf" ]; then
   fail "an SDF needs a corner (-s)"
 fi
+case $limit in
+  *[!0-9]*) fail "the time-out $limit is not a whole number of seconds" ;;
+esac
 
 rm -rf "$out/models"
 rm -f "$out/nhr_scan.v" "$out/scan_chains.svh" "$out/physical.v" "$out/macros.txt" "$out/scan_shift.vvp" \
@@ -65,7 +70,7 @@ rm -f "$out/nhr_scan.v" "$out/scan_chains.svh" "$out/physical.v" "$out/macros.tx
 if [ -n "$corner" ]; then
   rm -f "$out/sdf.tcl" "$out/sdf.log" "$out/nhr_$corner.sdf" "$out/nhr_icarus.sdf" "$out/nhr_icarus.v" \
     "$out/sdf_annotation.v" "$out/sdf_filter.awk" "$out/sdf_arcs.txt" "$out/sdf_summary.txt" "$out/model_paths.txt" \
-    "$out/scan_shift_sdf.vvp"
+    "$out/scan_shift_tb_ps.sv" "$out/scan_shift_sdf.vvp"
 fi
 mkdir -p "$out/models"
 written=""
@@ -421,17 +426,44 @@ fi
 # Icarus splits an SDF instance or pin name at every dot, escaped or not, so
 # the dots in the flattened names become dollar signs in the SDF, in a copy
 # of the netlist and in the bench's flop table.
+#
+# The copy also leaves out the fill and tap cells. A routed netlist holds
+# about 540,000 of them, and Icarus finds every SDF instance and every
+# INTERCONNECT pin by a linear search of the top scope, so with them the
+# annotation of a routed database takes hours.
 sdf=${given_sdf:-$out/nhr_$corner.sdf}
 ! grep -q '\$' "$netlist" || fail "the netlist has a dollar sign in a name"
+physical=$(awk '/^module / { sub(/;$/, "", $2); printf "%s%s", separator, $2; separator = "|" }' "$out/physical.v")
 {
   echo '`timescale 1ps/1fs'
-  sed -e ':dot' -e 's/\(\\[^ ]*\)\./\1$/' -e 't dot' "$netlist"
+  sed -e ':dot' -e 's/\(\\[^ ]*\)\./\1$/' -e 't dot' "$netlist" |
+    if [ -n "$physical" ]; then grep -v -E "^ ($physical) [^ ]+ \(\);$"; else cat; fi
 } >"$out/nhr_icarus.v"
+if [ -n "$physical" ]; then
+  ! grep -q -E "^ *($physical) " "$out/nhr_icarus.v" || fail "a fill or tap cell is left in the netlist copy"
+  echo "NETLIST $(grep -c -E "^ ($physical) [^ ]+ \(\);$" "$netlist") fill and tap cells left out of the copy for Icarus"
+fi
 sed -i -e ':dot' -e 's/\(\\[^ ]*\)\./\1$/' -e 't dot' "$out/scan_chains.svh"
+
+# Icarus 13 scales every INTERCONNECT delay by the time unit of the last
+# scope that it compiled, which is one of the bench's, and not by the unit
+# of the netlist. At the bench's 1 ns every wire came out 1,000 times too
+# long and the chains filled with X, so the bench is compiled from a copy
+# with a unit of 1 ps, and every scope has the same unit.
+grep -q '^`timescale 1ns/1ps$' "$bench" || fail "the bench does not start with a time unit of 1 ns"
+delays=$(grep -o '#[0-9]' "$bench" | wc -l)
+[ "$delays" -eq 1 ] && grep -q '^  always #5 clk = ~clk;$' "$bench" ||
+  fail "the bench has delays other than the clock's, which its 1 ps copy would not scale"
+sed -e 's|^`timescale 1ns/1ps$|`timescale 1ps/1fs|' -e 's|^  always #5 clk = ~clk;$|  always #5000 clk = ~clk;|' \
+  "$bench" >"$out/scan_shift_tb_ps.sv"
 cat >"$out/sdf_annotation.v" <<EOF
 \`timescale 1ps/1fs
 module scan_shift_sdf;
-  initial \$sdf_annotate("$out/nhr_icarus.sdf", scan_shift_tb.dut);
+  initial begin
+    \$sdf_annotate("$out/nhr_icarus.sdf", scan_shift_tb.dut);
+    \$display("SDF ANNOTATED");
+    \$fflush;
+  end
 endmodule
 EOF
 
@@ -632,7 +664,7 @@ else
 fi
 
 iverilog -g2012 -gspecify -ginterconnect -T$selection -s scan_shift_tb -s scan_shift_sdf -I "$out" \
-  -o "$out/scan_shift_sdf.vvp" "$bench" "$out/sdf_annotation.v" "$out/nhr_icarus.v" "$out/physical.v" "$out"/models/*.v \
+  -o "$out/scan_shift_sdf.vvp" "$out/scan_shift_tb_ps.sv" "$out/sdf_annotation.v" "$out/nhr_icarus.v" "$out/physical.v" "$out"/models/*.v \
   >"$out/compile.log" 2>&1 || {
   grep -v 'Timing checks are not supported' "$out/compile.log" | tail -n 20
   fail "Icarus could not compile the netlist"
@@ -643,10 +675,19 @@ if grep -v 'Timing checks are not supported' "$out/compile.log" | grep -q .; the
 fi
 echo "ICARUS skips the $(grep -c 'Timing checks are not supported' "$out/compile.log") timing checks of the models"
 
+# vvp acts on SIGTERM only between events, and the whole annotation is one
+# call, so the time-out sends SIGKILL a minute after SIGTERM.
 status=0
-# Annotation alone takes about half an hour, so the time-out is long.
-timeout 10800 vvp -n "$out/scan_shift_sdf.vvp" -sdf-warn >"$out/run.log" 2>&1 || status=$?
-[ "$status" -ne 124 ] || fail "the simulation passed its time-out of 3 hours"
+limit=${limit:-10800}
+timeout -k 60 "$limit" vvp -n "$out/scan_shift_sdf.vvp" -sdf-warn >"$out/run.log" 2>&1 || status=$?
+if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+  grep -q '^SDF ANNOTATED' "$out/run.log" || fail "the simulation passed its time-out of $limit s during the annotation"
+  fail "the simulation passed its time-out of $limit s after the annotation"
+fi
+grep -q '^SDF ANNOTATED' "$out/run.log" || {
+  tail -n 5 "$out/run.log"
+  fail "vvp stopped before the annotation was done"
+}
 warnings=$(grep -c '^SDF WARNING' "$out/run.log") || true
 errors=$(grep -c -E '^(SDF ERROR|Error: Could not find net)' "$out/run.log") || true
 echo "SDF annotation gave $errors errors and $warnings warnings"
