@@ -130,7 +130,7 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
      - Release 1.1 adds hold buffers by an ECO on the routed 1.0 database, with nothing else
        moved, to at least +10 ps at FF in every mode while keeping setup at SS at +18 ps or more.
      - the sign-off configuration of the ECO (its hold and setup goals and the frozen check),
-       run 14
+       run 14, and run 15, one ``make signoff`` from a clean checkout that rebuilt it exactly
 
 The plan's own clock insertion and skew scripts stay, because the command's clock figures count
 only the level's registers and leave out the macros' clock pins, which the specification's

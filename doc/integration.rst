@@ -5,9 +5,10 @@ Integration notes
 flat ASAP7 block of 185.112 x 221.130 um with ten SRAM macros, clocked at 1.0 GHz from the spine
 at its southwest corner. The behaviour at the ports is specified in Trent-NHR interface, and the
 floorplan, power grid and clock tree are described in Trent-NHR plan. These notes describe
-release 1.1, which is release 1.0 (commit ``a48bdec``) with hold buffers added by an ECO on its
-routed database. Figures come from run 14, the ECO built on the 1.0 database of run 13 and
-signed off in both configurations, and from the views written from its database.
+release 1.1 (commit ``445deb4``), which is release 1.0 (commit ``a48bdec``) with hold buffers
+added by an ECO on its routed database. Figures come from run 15, the one ``make signoff`` from a
+clean checkout that built and signed off both, and from the views written from its ECO
+database. Run 15 rebuilt the databases of runs 13 and 14 exactly.
 
 Changes in release 1.1
 ----------------------
@@ -16,7 +17,7 @@ The ECO adds 719 hold buffers in free sites and routes only their nets. Ports, p
 the outline, the clock tree and the placement of every 1.0 cell are unchanged, which sign-off's
 frozen check confirms against the 1.0 database. Hold at FF rises from +4.5 ps to +13.0 ps in every
 mode, and setup at SS is +23.6 ps in func and bist. The LEF, the pin order and the scan chain list
-are equal to 1.0's (``make check-compare-views``, run 14). The netlist differs by the added
+are equal to 1.0's (``make check-compare-views``, run 15). The netlist differs by the added
 buffers, and the timing models by values only (every arc moves a little; the largest change is on
 ``req_service[0]``, behind new hold buffers, with 34.7 ps more setup and 32.0 ps less hold required
 at SS). The block's port budgets (Port timing) still hold in every mode, and a chip floorplan and
@@ -74,7 +75,7 @@ The timing models are written from the functional mode only, so scan shift and B
 with the netlist, the SPEF and their SDC. The constraints need nothing from the project or the
 sign-off tools. Their port delays name the register clock pin nearest the mean arrival as
 ``-reference_pin``, so they are meant for the block's netlist and not for the models. Read with
-the netlist and SPEF in sta at SS (``make check-views``, run 14), they give +21.0 ps of setup slack in ``func`` and ``bist`` and +1,552.7 ps in
+the netlist and SPEF in sta at SS (``make check-views``, run 15), they give +21.0 ps of setup slack in ``func`` and ``bist`` and +1,552.7 ps in
 ``shift``, against +23.6, +23.6 and +1,552.7 ps at sign-off, which extracts its own parasitics.
 
 Pins
@@ -111,7 +112,7 @@ TT      245.2 ps            238.6 ps            52.3 ps
 FF      220.3 ps            215.7 ps            52.4 ps
 ======  ==================  ==================  =================
 
-The own check (``make check-clock-tree``, run 14) reads the sign-off run's parasitics without
+The own check (``make check-clock-tree``, run 15) reads the sign-off run's parasitics without
 derates. The model column is the clock tree path of ``clk`` in ``nhr_*.lib``, which a chip-level
 timer adds on its own. The limits are 350 ps of insertion and 80 ps of skew at every corner.
 
@@ -165,7 +166,7 @@ cycles of its result, and the 48 credits cover the 22-cycle latency bound with t
 
 The models time the ports against the ``clk`` pin rather than the mean arrival. With every port
 timed edge to edge against that pin, ``nhr_SS.lib`` reads 425.7 ps of setup slack and -184.0 ps of
-hold slack (``make check-views``, run 14). The hold figure reflects the insertion delay seen from the pin, so the chip's registers
+hold slack (``make check-views``, run 15). The hold figure reflects the insertion delay seen from the pin, so the chip's registers
 that talk to the block must be clocked from the spine in balance with the block's own.
 
 Power
@@ -181,7 +182,7 @@ the grid at three points on each of these straps, 6 um apart, and nowhere else. 
 only VDD and VSS, as 2.0 um strap pairs at a 6.25 um pitch, and all of them are pins in
 ``nhr.lef``.
 
-In the power virus run 14 drew 61.1 mW at TT (0.70 V), which is 87.3 mA a rail, or about
+In the power virus run 15 drew 61.1 mW at TT (0.70 V), which is 87.3 mA a rail, or about
 10.9 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,
 it is 109.1 mA a rail and about 13.6 mA a bump. These figures are estimates, because 31.0 mW of
 them is SRAM power from the fakeram views (see Known limits). With the SRAMs at the 18.8 mW that
@@ -197,7 +198,7 @@ Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both rese
 ``nhr_scan_chains.txt`` lists each chain's ports, length and flops in order from ``scan_in``. It is
 traced from the final database, through the port and hold buffers on the links, and checked
 against the order that placement stitched. The library's scan flop has only an inverted output,
-so each flop inverts the data that it passes on. No link between flops inverts in run 14, and the
+so each flop inverts the data that it passes on. No link between flops inverts in run 15, and the
 file marks any that would.
 
 Memory BIST needs no tester pins and runs through the register port. The registers are specified
@@ -227,7 +228,8 @@ Known limits
 - The GDS has empty SRAM cells, so the chip's DRC and LVS must treat them as black boxes by their
   LEF, as the block's sign-off does.
 - ``nhr.v`` has no supply ports. The supplies are the LEF's VDD and VSS pins.
-- The memory BIST and scan shift runs on the final netlist have no delays. A scan shift with
-  the routed SDF in Icarus did not finish (Hold ECO of release 1.1, in the run records).
-- Release 1.1 has not yet been built by one ``make signoff`` from a clean checkout.
+- The memory BIST run on the final netlist has no delays. The scan shift with the routed SDF
+  passes at FF and SS on release 1.1's database, but Icarus runs no timing checks, so it shows
+  races against zero hold and not the library's hold values (Scan shift and memory BIST on the
+  final netlist, in the run records).
 - The block takes each bump pad to be at least 20 um square (Power).

@@ -23,6 +23,7 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 12     make signoff, clean     sign-off    +21.9   0       +1.4    0         0      20,712       27,657
 13     hold touch-up, release  sign-off    +21.6   0       +4.5    0         0      20,713       27,664
 14     hold ECO on run 13      sign-off    +23.6   0       +13.0   0         0      20,765       28,383
+15     make signoff, 1.1       sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -37,9 +38,12 @@ checkout of ``35a55ee``, run 12 by one ``make signoff`` from a clean checkout of
 rebuilt run 11's database exactly, and run 13, the run of release 1.0, by one ``make signoff``
 from a clean checkout of ``0ea67c2``. Run 14 is the hold ECO of release 1.1, built by the steps
 of ``make eco`` on run 13's final database and signed off in both configurations from a checkout
-with the files of ``10f6d7b``.
+with the files of ``10f6d7b``. Run 15, the run of release 1.1, is one ``make signoff`` from a
+clean checkout of ``445deb4`` (2 h 32 min on 8 threads). It rebuilt run 13's 1.0 database and
+run 14's ECO exactly: the same rounds, buffers and rerouted nets, and every sign-off figure of
+both configurations equal to the recorded ones.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
 hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
-run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (run 14 and its trials).
+run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (runs 14 and 15, and the ECO's trials).

@@ -23,18 +23,17 @@ tags. Release 1.1 is a hold ECO on the routed 1.0 database (`eco/`, record in
 nets, with every cell, pin and clock cell of 1.0 in place, and takes hold at FF from +4.5 ps to
 +13.0 ps in every mode.
 
-Run 14 is that ECO, built by the committed driver's steps on run 13's final database (the 1.0
-database, which `make` rebuilds exactly), and signed off in both configurations from a scratch
-checkout of commit `10f6d7b`: `signoff/nhr.toml` on the 1.0 database gave SIGNOFF PASS (29
-passed, record 40 of 40), and `signoff/nhr_eco.toml` on the ECO database, with the frozen fix of
-`940a147`, gave SIGNOFF PASS (30 passed, goals 10 of 10, frozen 7 of 7, record 40 of 40).
-Every own check passed on the ECO database (four-state reset, scan shift through the 16 chains,
-memory BIST on the netlist clean and with a stuck bit, SLVT share, clock tree, clock-cell drop,
-floorplan, views read back and compared with 1.0's). The table is run 14's; the figures that the
-ECO changed are marked. What has not run yet is the one `make signoff` from a clean checkout that
-builds 1.0 and the ECO together, so 1.1 is not yet released.
+Release 1.1 is commit `445deb4`. Run 15 built it by one `make signoff THREADS=8` from a clean
+checkout of that commit in 2 h 32 min: release 1.0 to GDS and its views, the ECO and its views,
+SIGNOFF PASS in both configurations (`signoff/nhr.toml` on the 1.0 database: 29 passed, record
+40 of 40; `signoff/nhr_eco.toml` on the ECO database: 30 passed, goals 10 of 10, frozen 7 of 7,
+record 40 of 40), and every own check passing on the ECO database (four-state reset, scan shift
+through the 16 chains, memory BIST on the netlist clean and with a stuck bit, SLVT share, clock
+tree, clock-cell drop, floorplan, views read back and compared with 1.0's). It rebuilt run 13's
+1.0 database and run 14's ECO exactly, so every figure equals the recorded one. The table is
+run 15's; the figures that the ECO changed are marked.
 
-| Target | Specification | Measured (run 14) | Check |
+| Target | Specification | Measured (run 15) | Check |
 |---|---|---|---|
 | Throughput | at least 893 Mpps | 983.4 Mpps (workload), 983.3 Mpps (virus) | sign-off bench |
 | Latency | at most 22 cycles | 15 cycles | sign-off bench |
@@ -67,12 +66,11 @@ listed in [runs/runs.rst](runs/runs.rst), with a record of each.
 
 Release 1.1 hands chip integration the same kinds of views as 1.0, written by `make eco-views`
 from the ECO database into `build/nhr/eco/views`. Against 1.0's (`make check-compare-views`,
-run 14), the LEF, the pin order and the scan chain list are equal; the netlist has 719 more
+runs 14 and 15), the LEF, the pin order and the scan chain list are equal; the netlist has 719 more
 buffers and no other change; and the timing models differ only in values (every arc moves a little; the largest change is on `req_service[0]`, behind new hold buffers, with 34.7 ps more setup and 32.0 ps less hold required at SS). Hold
 inside the block now carries the margin that flat timing of a top in this kit has been seen to
 take, so the chip no longer needs to time hold flat through the block because of it; flat timing
-stays good practice before tape-out. It is not yet released: the one `make signoff` from a clean
-checkout that builds 1.0 and the ECO and signs off both has not run.
+stays good practice before tape-out.
 
 ## Release 1.0
 
@@ -86,20 +84,21 @@ THREADS=8` from a clean checkout of `0ea67c2`, 2 h 53 min, SIGNOFF PASS (29 pass
 
 ## Open items
 
-- Release 1.1 needs one `make signoff` from a clean checkout that builds 1.0 and the ECO and
-  gives SIGNOFF PASS in both configurations with every own check passing. Run 14 built the ECO
-  on run 13's database and signed it off, but that one command has not run.
-- Scan shift with routed delays (`make check-scan-shift-sdf`, Icarus with an SDF of the shift
-  mode at FF and at SS) did not finish: Icarus had not printed its first line after almost four
-  hours on release 1.0's database, so the shift check on the netlist stays without delays
-  ([runs/netlist_sim.rst](runs/netlist_sim.rst)). The SDF check has not been seen to fail on a
-  bad input either.
+- Scan shift with routed delays (`make check-scan-shift-sdf`) did not finish in release 1.1's
+  runs, because Icarus searched the 544,208 fill and tap cells of the routed netlist for every
+  SDF entry (annotation alone about 2.4 h), and every wire delay came out 1,000 times too long
+  (Icarus scaled INTERCONNECT values by the bench's 1 ns unit). With both fixed in the script, it
+  passes through all 16 chains at FF and SS on run 15's final and ECO databases, in 21 to 23
+  minutes a corner on one core, and a copy of the FF SDF with one clock leaf of chain 0 made
+  300 ps late fails chain 0 alone ([runs/netlist_sim.rst](runs/netlist_sim.rst)). Icarus runs no
+  timing checks, so it catches races against zero hold, not the library's hold values. Release
+  1.1's `make signoff` (run 15) did not include it; `make signoff` runs it from the next release.
 - The bump pad is taken as 20 um square, so that three straps of its net lie under each bump;
   the chip must provide at least that (doc/integration.rst).
 - The SRAM power entries cannot go below zero, and the fakeram views carry their own clock pin
   power, so sign-off charges the macros 12.2 mW above the specification's access power; the drop
   figures are high by that much current.
-- The memory BIST and scan shift netlist runs have no delays.
+- The memory BIST netlist run has no delays.
 
 ## RTL freeze
 
@@ -122,10 +121,10 @@ also needs Debian's `rumur`.
 | `make check-views` | the views read back in fresh openroad and sta sessions, as the chip team would |
 | `make eco`, `make eco-views` | release 1.1: the hold ECO on the 1.0 database, its GDS and views under `build/nhr/eco` |
 | `make hold-paths`, `make check-compare-views` | the worst hold endpoints of each mode on 1.0 and 1.1, and 1.1's views compared with 1.0's |
-| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database; not yet run as one command for 1.1 (1.0 alone: 2 h 53 min on 8 threads, run 13) |
+| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database (2 h 32 min on 8 threads, run 15) |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
 | `make check-scan-shift`, `make check-bist-netlist` | scan shift (Icarus) and memory BIST (Verilator) on the final netlist, without delays |
-| `make check-scan-shift-sdf` | scan shift with the routed delays of the shift mode at FF and at SS; not in `make signoff`, since it has not finished |
+| `make check-scan-shift-sdf` | scan shift with the routed delays of the shift mode at FF and at SS (Icarus, about 23 minutes a corner) |
 
 `THREADS` (default 8) is pinned so that runs repeat.
