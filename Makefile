@@ -16,6 +16,8 @@ include flow/route.mk
 include eco/eco.mk
 include flow/checks.mk
 include model/model.mk
+include atpg/atpg.mk
+include scripts/atpg_replay.mk
 
 # RTL checks that CI runs on every landing
 bench:
@@ -31,20 +33,24 @@ check-floorplan: place
 	ODB=build/nhr/place/nhr_place.odb openroad -exit -no_init scripts/slvt_share.tcl
 
 # The test command of the project
-ci: bench place early check-floorplan
+ci: bench place early check-floorplan atpg-tests atpg-replay-cases
 
 test: ci
 
 # Whole sign-off from a clean checkout: build release 1.0 to GDS and its
 # views, then the hold ECO of release 1.1 and its views, run every sign-off
-# group on both databases, then the own checks on the ECO's. The 1.0 sign-off
-# run goes side by side with the ECO, which reads only the 1.0 database. The
-# own checks run even when a sign-off run fails, and the target fails if
+# group on the 1.0 database and on the ECO's (the 1.1 configuration, then
+# 1.2's with the capture mode), then the own checks on the ECO's, the
+# stuck-at patterns and their replay included. The 1.0 sign-off run goes
+# side by side with the ECO, which reads only the 1.0 database. The own
+# checks run even when a sign-off run fails, and the target fails if
 # anything did.
 ECO_CONFIG := signoff/nhr_eco.toml
+TEST_CONFIG := signoff/nhr_test.toml
 ECO_CHECK_VARS := FINAL_ODB=$(ECO_DIR)/nhr_eco.odb SIGNOFF_RUN=build/signoff/nhr_eco \
   CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) IR_CONFIG=$(ECO_CONFIG) ROUTED_SPEF=$(ECO_DIR)/nhr_eco.spef
-ECO_OWN_CHECKS := $(CHECKS) check-scan-shift-sdf check-compare-views hold-paths drop-map ir-results eco-pictures
+ECO_OWN_CHECKS := $(CHECKS) check-scan-shift-sdf check-compare-views hold-paths drop-map ir-results eco-pictures \
+  atpg atpg-replay atpg-faults
 
 signoff:
 	@mkdir -p build && date +%s > build/signoff_started
@@ -56,9 +62,10 @@ signoff:
 	wait; cat build/eco_make.log; \
 	if [ "$$(cat build/eco_make.rc)" = 0 ]; then \
 	  signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/nhr_eco || { status=1; failed="$$failed signoff-eco"; }; \
+	  signoff run $(TEST_CONFIG) -j $(THREADS) --out build/signoff/nhr_test || { status=1; failed="$$failed signoff-test"; }; \
 	else status=1; failed="$$failed eco"; fi; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { status=1; failed="$$failed $$check"; }; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) ATPG_JOBS=$(THREADS) || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	elapsed=$$(( $$(date +%s) - $$(cat build/signoff_started) )); \
 	echo "make signoff: wall time $$((elapsed / 3600)) h $$((elapsed % 3600 / 60)) min at THREADS=$(THREADS)"; \
@@ -66,4 +73,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/nhr build/signoff build/model
+	rm -rf build/nhr build/signoff build/model build/atpg build/atpg_replay

@@ -344,8 +344,10 @@ listed with the hand-off netlist, position 0 next to ``scan_in``. The library's 
 only an inverted output, so each flop inverts the bit that it passes on.
 
 A stuck-at test is a sequence of patterns, each a load of the chains followed by one capture
-cycle. Every cycle is 10 ns long (100 MHz). The tester applies its inputs at 0 ns, strobes the
-outputs at 4 ns and pulses ``clk`` high from 5 ns to 10 ns.
+cycle, or by four for the patterns that write a macro word and read it back. Inputs are applied
+and outputs strobed in every capture cycle, and the unload follows the last one. Every cycle is
+10 ns long (100 MHz). The tester applies its inputs at 0 ns, strobes the outputs at 4 ns and
+pulses ``clk`` high from 5 ns to 10 ns.
 
 ===========  =========  ===========  ===================  =============================================
 Phase        scan_en    test_mode    rst_n, reg_rst_n     Other inputs and outputs
@@ -353,7 +355,7 @@ Phase        scan_en    test_mode    rst_n, reg_rst_n     Other inputs and outpu
 load/unload  1          1            1                    ``scan_in`` driven and ``scan_out`` strobed
                                                           every cycle, 317 cycles, other inputs 0
 capture      0          1            driven by the        every input driven, every output strobed,
-                                     pattern              one ``clk`` pulse
+                                     pattern              one ``clk`` pulse a cycle, one or four cycles
 ===========  =========  ===========  ===================  =============================================
 
 Each load overlaps the unload of the pattern before it, so the first bit that ``scan_out[k]``
@@ -365,8 +367,9 @@ values, X where a value is not to be compared.
 
 Stuck-at coverage is given two ways. The block's own figure counts the ports as driven and strobed
 by the tester, as above. The chip's figure drives only ``test_mode``, ``scan_en``, ``clk`` and
-``scan_in``, holds both resets high and strobes only ``scan_out``, which is what the chip sees of
-the block without a wrapper.
+``scan_in``, takes every other input as unknown in capture, the resets included, and strobes
+only ``scan_out``, which is what the chip sees of the block without a wrapper. Both resets must
+still be high in shift, but the figure takes no credit for them in capture.
 
 With the resets bypassed, a low ``rst_n`` or ``reg_rst_n`` in a capture cycle resets its domain's
 flops at that ``clk`` edge, as a synchronous reset would. Both must be high in every shift cycle,

@@ -1,0 +1,35 @@
+# Stuck-at ATPG on the ECO netlist: patterns, fault list and summary
+
+ATPG_BUILD := build/atpg
+ATPG_SOURCES := $(wildcard atpg/*.cpp)
+ATPG_OBJECTS := $(patsubst atpg/%.cpp,$(ATPG_BUILD)/%.o,$(ATPG_SOURCES))
+ATPG_PROGRAM := $(ATPG_BUILD)/nhr_atpg
+ATPG_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
+ATPG_LIBS := -lcadical -lz
+
+ATPG_NETLIST ?= build/nhr/eco/views/nhr.v
+ATPG_CHAINS ?= $(dir $(ATPG_NETLIST))nhr_scan_chains.txt
+ATPG_OUT ?= $(patsubst %/,%,$(dir $(ATPG_NETLIST)))
+ATPG_SUMMARY ?= runs/atpg_summary.txt
+ATPG_SEED ?= 1
+ATPG_TIMEOUT ?= 3600
+
+.PHONY: atpg atpg-tests
+
+$(ATPG_BUILD)/%.o: atpg/%.cpp $(wildcard atpg/*.h)
+	@mkdir -p $(ATPG_BUILD)
+	g++ $(ATPG_CXXFLAGS) -c $< -o $@
+
+$(ATPG_PROGRAM): $(ATPG_OBJECTS)
+	g++ -o $@ $^ $(ATPG_LIBS)
+
+# One thread and a fixed seed, so that a run repeats exactly
+atpg: $(ATPG_PROGRAM)
+	@mkdir -p $(ATPG_OUT) $(dir $(ATPG_SUMMARY))
+	timeout $(ATPG_TIMEOUT) $(ATPG_PROGRAM) --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
+	  --seed $(ATPG_SEED) --threads 1 \
+	  --stil $(ATPG_OUT)/nhr_stuck_at.stil --faults $(ATPG_OUT)/nhr_stuck_at_faults.txt \
+	  --summary $(ATPG_SUMMARY)
+
+atpg-tests: $(ATPG_PROGRAM)
+	timeout 120 python3 tests/cases/atpg/run_cases.py --program $(ATPG_PROGRAM) --work $(ATPG_BUILD)/cases
