@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working
-concrete cases through it. A second review of the same kind followed (rows R10 to R14), and R15 came from the hold
-figures of release 1.0. Each row
+concrete cases through it. A second review of the same kind followed (rows R10 to R14), R15 came from the hold
+figures of release 1.0, and R16 from the test hand-off that releases 1.0 and 1.1 lack. Each row
 gives the case that failed, its severity, the fix now in the plan or the specification, and the
 test or run that covers it. Test names are runs of the testbench (``+test=NAME``).
 
@@ -131,6 +131,18 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
        moved, to at least +10 ps at FF in every mode while keeping setup at SS at +18 ps or more.
      - the sign-off configuration of the ECO (its hold and setup goals and the frozen check),
        run 14, and run 15, one ``make signoff`` from a clean checkout that rebuilt it exactly
+   * - R16
+     - The 16 chains shift and memory BIST is signed off, but a block whose chains shift while
+       its stuck-at coverage is unmeasured, with no patterns and no timed capture cycle, cannot
+       go to production test.
+     - high
+     - Release 1.2 adds the test protocol to the specification, a stuck-at ATPG with STIL
+       patterns for the 1.1 netlist, their replay on the netlist with forced faults, and a
+       ``capture`` mode in sign-off. The block figure is 97.85% test coverage against 98%, so
+       the DFT change that would close it (a test-mode bypass around the macros and
+       observation flops on their inputs) stays open.
+     - ``make atpg``, ``make atpg-replay``, ``make atpg-faults`` and the 1.2 sign-off
+       configuration, run 16; ``make atpg-tests`` and ``make atpg-replay-cases`` in CI
 
 The plan's own clock insertion and skew scripts stay, because the command's clock figures count
 only the level's registers and leave out the macros' clock pins, which the specification's

@@ -201,6 +201,53 @@ against the order that placement stitched. The library's scan flop has only an i
 so each flop inverts the data that it passes on. No link between flops inverts in run 15, and the
 file marks any that would.
 
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+The patterns follow the protocol of Trent-NHR interface (Test mode): ``test_mode`` high
+throughout, each load of the 16 chains (317 cycles at 100 MHz, ``scan_en`` high, both resets
+high) overlapping the last unload, then one capture cycle with ``scan_en`` low, or four for the
+patterns that write a macro word and read it back. In capture every flop is on ``clk`` (the test
+clock mux takes the register port's flops off ``reg_clk``, which is held low), the clock gates
+are open through their test pin, and the bypassed reset synchronizers put ``rst_n`` and
+``reg_rst_n`` straight onto the synchronous resets of their domains.
+
+``make atpg`` writes ``nhr_stuck_at.stil`` (IEEE 1450: signals, the chains with the inversion of
+each link, the timing, the load, unload and capture procedures, and the expected values with X
+where a value is not to be compared) and ``nhr_stuck_at_faults.txt`` (each fault's class) into
+the release's views folder, and a summary into the run records. On release 1.1's netlist
+(run 16) the set is the chain test and 1,052 patterns, 708 with one capture cycle and 344 with
+four, 336,203 tester cycles or 3.4 ms at 100 MHz. The patterns replay without a mismatch on
+the netlist, and 200 detected faults drawn from the fault list each show in the replay when
+forced into the netlist (run 16).
+
+==================================================  ===============  ===============
+Stuck-at coverage, release 1.1 netlist (run 16)     Test coverage    Fault coverage
+==================================================  ===============  ===============
+Block: every port driven and strobed                97.85%           96.67%
+Chip: no wrapper, only the test and scan ports      71.44%           70.58%
+==================================================  ===============  ===============
+
+The faults are single stuck-at faults on every pin of every logic cell, 189,424 in all (113,753
+after collapsing). The block figure misses the specification's 98%. The faults left are on the
+macros' read side (their outputs are unknown to the tester until a word has been written in the
+same pattern), on logic seen only at macro inputs, and on the macros' clock pins; a test-mode
+bypass around each macro and observation flops on its inputs would close most of them, and that
+DFT change would be a new layout. The chip figure needs a wrapper, or the chip's own chains around
+the block, to reach the block's.
+
+The chip must provide ``test_mode``, ``scan_en``, ``clk`` at 100 MHz for shift and for each
+capture pulse, and a path from the tester or its compression logic to the 16 ``scan_in`` and
+``scan_out`` ports. For the block figure it must also drive the block's inputs and observe its
+outputs in capture, with both resets under the tester's control. ``signoff`` times the capture
+cycle as its own mode (``capture``, 10 ns): hold is +13.0 ps at FF, +17.5 ps at TT and +22.8 ps
+at SS, as in shift, and setup +1,552.7 ps at SS. The tables are undefined after a test, so
+software reloads them as after memory BIST.
+
+Transition-delay (at-speed) patterns are not provided. The block has no on-chip clock controller
+that could give a launch and capture pair at 1 GHz, so delay faults are open at the block level
+and are the chip's to cover.
+
 Memory BIST needs no tester pins and runs through the register port. The registers are specified
 in Trent-NHR interface (Register port, Memory BIST). A run goes as follows:
 

@@ -62,6 +62,26 @@ which charge about 2.85 mW an instance whatever the access rate (31.0 mW against
 specification's access figures), so those figures and the drop are estimates. The runs are
 listed in [runs/runs.rst](runs/runs.rst), with a record of each.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the block's production-test hand-off on the 1.1 netlist, with no layout change:
+the stuck-at test protocol (doc/interface.rst, Test mode), STIL patterns from the project's own
+ATPG (`atpg/`), their replay on the netlist with forced faults, and a `capture` mode in sign-off.
+Run 16 ran each piece on run 15's ECO database ([runs/test.rst](runs/test.rst)):
+
+| Item | Run 16 |
+|---|---|
+| Stuck-at test coverage, block (ports driven and strobed) | 97.85% (fault coverage 96.67%) against the 98% asked for; 84.44% with the macros as black boxes |
+| Stuck-at test coverage, chip (no wrapper) | 71.44% (fault coverage 70.58%) |
+| Patterns | chain test, 708 single-capture and 344 four-pulse patterns; ATPG 47 min on one thread |
+| Replay on the netlist | 5,574,252 unload and output bits of 336,203 tester cycles match (Verilator, 1 h 7 min); 200 of 200 drawn detected faults forced into the netlist each mismatch, 0 of 50 redundant faults do (over the first 100 patterns) |
+| Capture timing (10 ns) | hold +13.0 ps at FF, +17.5 at TT, +22.8 at SS; setup +1,552.7 ps at SS; SIGNOFF PASS of `signoff/nhr_test.toml` |
+
+It is not released: the one `make signoff` from a clean checkout that runs all of it has not
+run, and the block coverage misses 98%. The DFT change that would close it (a test-mode bypass
+around each macro and observation flops on its inputs, 99.87% at most by the ATPG's bound) is an
+RTL change and a new layout.
+
 ## Release 1.1
 
 Release 1.1 hands chip integration the same kinds of views as 1.0, written by `make eco-views`
@@ -100,6 +120,14 @@ THREADS=8` from a clean checkout of `0ea67c2`, 2 h 53 min, SIGNOFF PASS (29 pass
   figures are high by that much current.
 - The memory BIST netlist run has no delays.
 
+- Release 1.2's stuck-at test coverage is 97.85% against 98% (run 16), and its one
+  `make signoff` from a clean checkout has not run. The forced-fault cross-check replays the 50
+  redundant faults over the first 100 patterns only. The ATPG calls some stuck scan enables
+  detected by the chain test that the replay does not see on a small case; that case stays in
+  `make atpg-replay-cases` as a listed miss ([runs/test.rst](runs/test.rst)).
+- Transition-delay (at-speed) patterns are not provided: the block has no on-chip clock
+  controller for a 1 GHz launch and capture.
+
 ## RTL freeze
 
 The RTL and testbench are frozen at commit `0c7c1e0`. The routed runs called for no RTL change:
@@ -111,17 +139,20 @@ the flow by letting repair size the scan flop that drives it.
 Tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), ImageMagick's `convert` for the
 pictures under `runs/`, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model`
-also needs Debian's `rumur`.
+also needs Debian's `rumur`, and the ATPG Debian's `libcadical-dev` and `zlib1g-dev`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff run signoff/nhr.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan check, and the ATPG and replay cases |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage, saved under `build/nhr/STAGE` |
 | `make views` | GDS, LEF, Liberty by corner, netlist, SPEF, constraints, pin order and scan chains under `build/nhr/views` |
 | `make check-views` | the views read back in fresh openroad and sta sessions, as the chip team would |
 | `make eco`, `make eco-views` | release 1.1: the hold ECO on the 1.0 database, its GDS and views under `build/nhr/eco` |
 | `make hold-paths`, `make check-compare-views` | the worst hold endpoints of each mode on 1.0 and 1.1, and 1.1's views compared with 1.0's |
-| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database (2 h 32 min on 8 threads, run 15) |
+| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database (2 h 32 min on 8 threads, run 15); since release 1.1 also the 1.2 sign-off configuration, the shift with routed delays, the ATPG and the replay, not yet run as one command |
+| `make atpg` | release 1.2: stuck-at patterns (STIL) and the fault list into `build/nhr/eco/views`, the summary into `runs/atpg_summary.txt` (47 min, one thread) |
+| `make atpg-replay`, `make atpg-faults` | the patterns replayed on the ECO netlist in Verilator, and 200 drawn detected and 50 redundant faults forced into it |
+| `make atpg-tests`, `make atpg-replay-cases` | the ATPG's known-answer cases and the replay's small case with its bad inputs (both in `make ci`) |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
 | `make check-scan-shift`, `make check-bist-netlist` | scan shift (Icarus) and memory BIST (Verilator) on the final netlist, without delays |
