@@ -12,7 +12,10 @@ ATPG_CHAINS ?= $(dir $(ATPG_NETLIST))nhr_scan_chains.txt
 ATPG_OUT ?= $(patsubst %/,%,$(dir $(ATPG_NETLIST)))
 ATPG_SUMMARY ?= runs/atpg_summary.txt
 ATPG_SEED ?= 1
-ATPG_TIMEOUT ?= 3600
+
+# Run 16 took 2,802 s alone on the machine, so an hour left too little room
+# for a loaded one.
+ATPG_TIMEOUT ?= 7200
 
 .PHONY: atpg atpg-tests
 
