@@ -36,3 +36,23 @@ atpg: $(ATPG_PROGRAM)
 
 atpg-tests: $(ATPG_PROGRAM)
 	timeout 120 python3 tests/cases/atpg/run_cases.py --program $(ATPG_PROGRAM) --work $(ATPG_BUILD)/cases
+
+# Price of the DFT change that the summary proposes, at SS on the ECO
+# database: each mode's macro pins in an openroad session, then the probe
+# cells in sta
+DFT_ODB ?= build/nhr/eco/nhr_eco.odb
+DFT_SPEF ?= build/nhr/eco/nhr_eco.spef
+DFT_BUILD := build/dft_estimate
+DFT_ESTIMATE ?= runs/dft_estimate.txt
+DFT_MODES := func bist
+
+.PHONY: dft-estimate
+dft-estimate:
+	@mkdir -p $(DFT_BUILD)
+	for mode in $(DFT_MODES); do \
+	  ODB=$(DFT_ODB) SPEF=$(DFT_SPEF) MODE=$$mode OUT=$(DFT_BUILD)/pins_$$mode.txt \
+	    timeout 1800 openroad -exit -no_init -threads 2 -log $(DFT_BUILD)/pins_$$mode.log \
+	    scripts/dft_macro_paths.tcl || exit 1; \
+	done
+	PINS="$(foreach mode,$(DFT_MODES),$(DFT_BUILD)/pins_$(mode).txt)" WORK=$(DFT_BUILD)/probe OUT=$(DFT_ESTIMATE) \
+	  timeout 600 sta -no_init -exit scripts/dft_probe.tcl > $(DFT_BUILD)/probe.log 2>&1 || { cat $(DFT_BUILD)/probe.log; exit 1; }

@@ -62,10 +62,29 @@ What is left, from the summary's 20 largest groups:
   430 faults, possibly detected);
 - the macros' clock pins (228 faults), which memory BIST covers and scan cannot observe.
 
-A test-mode bypass around each macro (``rd_out`` taken from a scan register while ``test_mode``
-is high) and an XOR tree of each macro's inputs into one scan cell would close most of them; the
-summary bounds the coverage with both at 99.87%. That is an RTL change and a new layout, a
-release of its own.
+A test-mode bypass around each macro and an XOR tree of each macro's inputs into one scan cell
+would close most of them; the summary bounds the coverage with both at 99.87%. The cheapest
+bypass takes ``rd_out`` from the macro's own ``wd_in`` while ``test_mode`` is high, so that the
+read side sees in the same capture cycle what the write side drives, with no new flops (a scan
+register for each bit would add 974). ``make dft-estimate`` prices that change on run 15's ECO
+database at SS, from each macro pin's routed slack, load and slew, with a probe cell at that load
+(``runs/dft_estimate.txt``)::
+
+    bypass muxes (AO22x2, one a rd_out bit)         974
+    select buffers (BUFx4f, one per 16 muxes)        61
+    XOR2 cells of the observation trees            1070
+    observation scan flops (one a macro)             10
+    in all                                         2115
+
+That is 7.5% more cells than the routed 28,383. The SRAM read paths have +267.6 ps or more at
+SS, and a mux costs a bit 42.7 to 104.1 ps in RVT (25.7 to 67.5 ps in SLVT) at its routed load,
+so the worst read path falls to +193.4 ps (tunnel bank 1, ``rd_out[5]``; +220.4 ps with the mux
+in SLVT) and no bit goes negative. The taps add 1.9 fF to each input net and 2.4 fF to each
+``wd_in`` net, which costs the worst write path 3.2 ps (tunnel bank 0, ``wd_in[194]``, +65.2 to
++62.0 ps). Hold only gains from both. Since the macros have a typical-only timing view, these
+slacks are estimates. The layout cost is not priced: each tunnel macro gets about 540 of the new
+cells, which must sit by its pin edge, where the widest buses already run. The change is an RTL
+change and a new layout, a release of its own.
 
 Replay and forced faults
 ------------------------

@@ -152,6 +152,7 @@ also needs Debian's `rumur`, and the ATPG Debian's `libcadical-dev` and `zlib1g-
 | `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database (2 h 32 min on 8 threads, run 15); since release 1.1 also the 1.2 sign-off configuration, the shift with routed delays, the ATPG and the replay, not yet run as one command |
 | `make atpg` | release 1.2: stuck-at patterns (STIL) and the fault list into `build/nhr/eco/views`, the summary into `runs/atpg_summary.txt` (47 min, one thread) |
 | `make atpg-replay`, `make atpg-faults` | the patterns replayed on the ECO netlist in Verilator, and 200 drawn detected and 50 redundant faults forced into it |
+| `make dft-estimate` | the DFT change that the ATPG summary proposes for the macros, priced at SS on the ECO database into `runs/dft_estimate.txt` (2 minutes) |
 | `make atpg-tests`, `make atpg-replay-cases` | the ATPG's known-answer cases and the replay's small case with its bad inputs (both in `make ci`) |
 | `make model` | the Murphi models of the commit handshake and the update ordering |
 | `scripts/four_state_reset.sh` | the four-state reset run in Icarus |
