@@ -142,7 +142,7 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
        the DFT change that would close it (a test-mode bypass around the macros and
        observation flops on their inputs) stays open.
      - ``make atpg``, ``make atpg-replay``, ``make atpg-faults`` and the 1.2 sign-off
-       configuration, run 16; ``make atpg-tests`` and ``make atpg-replay-cases`` in CI
+       configuration, runs 16 and 17; ``make atpg-tests`` and ``make atpg-replay-cases`` in CI
 
 The plan's own clock insertion and skew scripts stay, because the command's clock figures count
 only the level's registers and leave out the macros' clock pins, which the specification's

@@ -8,7 +8,9 @@ floorplan, power grid and clock tree are described in Trent-NHR plan. These note
 release 1.1 (commit ``445deb4``), which is release 1.0 (commit ``a48bdec``) with hold buffers
 added by an ECO on its routed database. Figures come from run 15, the one ``make signoff`` from a
 clean checkout that built and signed off both, and from the views written from its ECO
-database. Run 15 rebuilt the databases of runs 13 and 14 exactly.
+database. Run 15 rebuilt the databases of runs 13 and 14 exactly. Release 1.2 (commit
+``0ba38b2``) adds the stuck-at patterns and a timed capture cycle on the same layout (Stuck-at
+patterns, below). Run 17, its one ``make signoff``, rebuilt run 15's databases exactly.
 
 Changes in release 1.1
 ----------------------
@@ -216,13 +218,13 @@ are open through their test pin, and the bypassed reset synchronizers put ``rst_
 each link, the timing, the load, unload and capture procedures, and the expected values with X
 where a value is not to be compared) and ``nhr_stuck_at_faults.txt`` (each fault's class) into
 the release's views folder, and a summary into the run records. On release 1.1's netlist
-(run 16) the set is the chain test and 1,052 patterns, 708 with one capture cycle and 344 with
+(runs 16 and 17) the set is the chain test and 1,052 patterns, 708 with one capture cycle and 344 with
 four, 336,203 tester cycles or 3.4 ms at 100 MHz. The patterns replay without a mismatch on
 the netlist, and 200 detected faults drawn from the fault list each show in the replay when
-forced into the netlist (run 16).
+forced into the netlist (runs 16 and 17).
 
 ==================================================  ===============  ===============
-Stuck-at coverage, release 1.1 netlist (run 16)     Test coverage    Fault coverage
+Stuck-at coverage, release 1.1 netlist (run 17)     Test coverage    Fault coverage
 ==================================================  ===============  ===============
 Block: every port driven and strobed                97.85%           96.67%
 Chip: no wrapper, only the test and scan ports      71.44%           70.58%

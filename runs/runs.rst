@@ -25,6 +25,7 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 14     hold ECO on run 13      sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 15     make signoff, 1.1       sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 16     1.2 test on run 15      sign-off    +23.6   0       +13.0   0         0      20,765       28,383
+17     make signoff, 1.2       sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -44,9 +45,11 @@ clean checkout of ``445deb4`` (2 h 32 min on 8 threads). It rebuilt run 13's 1.0
 run 14's ECO exactly: the same rounds, buffers and rerouted nets, and every sign-off figure of
 both configurations equal to the recorded ones. Run 16 is the development run of release 1.2's
 test hand-off on run 15's ECO database: the ATPG, the replay and the sign-off configuration
-with the capture mode, each run by hand with the committed scripts.
+with the capture mode, each run by hand with the committed scripts. Run 17, the run of release
+1.2, is one ``make signoff`` from a clean checkout of ``0ba38b2`` (3 h 40 min on 8 threads). It
+rebuilt run 15's databases exactly and repeated run 16's patterns, coverage and replay.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
 hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
-run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (runs 14 and 15, and the ECO's trials), test.rst (run 16).
+run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (runs 14 and 15, and the ECO's trials), test.rst (runs 16 and 17).

@@ -4,8 +4,8 @@ Test hand-off of release 1.2
 Releases 1.0 and 1.1 shift the 16 chains on the netlist, but nothing measured what the chains
 test. Release 1.2 adds the block's stuck-at patterns, their coverage and a timed capture cycle on
 the 1.1 netlist, with no layout change. Run 16 is the development run of these pieces on run 15's
-ECO database and netlist, each step run by hand with the committed scripts. It is not a release
-run: the one ``make signoff`` that builds 1.2 from a clean checkout has not run.
+ECO database and netlist, each step run by hand with the committed scripts. Run 17 is the release
+run, one ``make signoff`` from a clean checkout (Release run, below).
 
 Patterns and coverage
 ---------------------
@@ -19,7 +19,8 @@ test simulated against all the others, then reverse-order compaction. The second
 the chains once and gives four capture pulses, with the macros behaving as their models in
 ``tb/models`` (a read returns the word as it was before the pulse, an unwritten word reads X).
 It first justifies write-then-read setups for each bank, then runs SAT on the faults left under
-those setups (3,000 calls in all). The summary is ``runs/atpg_summary.txt``::
+those setups (3,000 calls in all). The summary, ``runs/atpg_summary.txt``, is run 17's, and run
+16's differed from it only in its times::
 
     class  uncollapsed  collapsed  meaning
     DT          183123     109048  detected
@@ -34,7 +35,7 @@ those setups (3,000 calls in all). The summary is ``runs/atpg_summary.txt``::
     all         189424     113753
     block: test coverage 97.85%, fault coverage 96.67%
     chip:  test coverage 71.44%, fault coverage 70.58% (133690 detected, 85419 collapsed)
-    run time 2802.2 s, 1 thread, seed 1
+    run time 1610.2 s, 1 thread, seed 1
 
 ==============================  ==============  ==============  ==========
 Attempt                         Block test      Chip test       Patterns
@@ -172,11 +173,36 @@ run, with the 1.1 database as its own frozen start, stopped frozen with an error
 is the final layout itself") and record with no rows, and passed every other check with the same
 figures; the configuration now starts from the 1.0 database, as 1.1's does.
 
+Release run
+-----------
+
+Run 17 is one ``make signoff THREADS=8`` from a clean checkout of ``0ba38b2``, with ``build/``
+linked to an empty folder. It rebuilt release 1.0 and the 1.1 ECO exactly as run 15 did (28,383
+cells, 280,996 um of wire, hold +13.0 ps at FF, setup +23.6 ps at SS, 4.89 mV of drop) and then
+ran what release 1.2 adds. The lines that decide it, from its log::
+
+    SIGNOFF PASS nhr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nhr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nhr_test: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts) with routed delays at FF
+    SCAN SHIFT PASS (16 chains, 5067 flops, 951 shifts) with routed delays at SS
+    TIME replay (verilator, vectors 0 to 336202): 1607.3 s
+    ATPG REPLAY PASS (chain test and 1052 patterns, 336203 vectors, 5574252 bits compared)
+    FAULTS DT: 200 forced, 200 mismatched; RE: 50 forced, 0 mismatched; 0 runs failed
+    TIME fault runs: 1000 s in all, 1.9 s a DT fault, 141.3 s an RE fault
+    ATPG FAULTS PASS (every DT fault mismatched, no RE fault did; patterns of the RE runs: 100)
+    make signoff: wall time 3 h 40 min at THREADS=8
+    make signoff: all passed
+
+The ATPG wrote byte for byte the STIL file and fault list of run 16 (equal MD5 sums), and
+``runs/atpg_summary.txt`` differs only in its phase times. Its time varies from run to run
+(1,610 s here, 2,802 s in run 16), so its time-out is now two hours instead of one.
+The good replay took 29 minutes with its build (1 h 5 min in run 16), and the forced faults ran
+8 at a time.
+
 Not run, and weaknesses
 -----------------------
 
-- The one ``make signoff`` that builds release 1.2 from a clean checkout, with the ATPG, the
-  replay and the 1.2 sign-off configuration in it, has not run.
 - The RE faults are replayed over the chain test and the first 100 patterns only, because one
   fault over every pattern costs a whole replay.
 - The replay is a two-state, zero-delay simulation with 100 ps on flop outputs. Unknown values

@@ -30,10 +30,18 @@ SIGNOFF PASS in both configurations (`signoff/nhr.toml` on the 1.0 database: 29 
 record 40 of 40), and every own check passing on the ECO database (four-state reset, scan shift
 through the 16 chains, memory BIST on the netlist clean and with a stuck bit, SLVT share, clock
 tree, clock-cell drop, floorplan, views read back and compared with 1.0's). It rebuilt run 13's
-1.0 database and run 14's ECO exactly, so every figure equals the recorded one. The table is
-run 15's; the figures that the ECO changed are marked.
+1.0 database and run 14's ECO exactly, so every figure equals the recorded one.
 
-| Target | Specification | Measured (run 15) | Check |
+Release 1.2 is commit `0ba38b2`: the 1.1 layout with the block's stuck-at test hand-off
+(below). Run 17 built it by one `make signoff THREADS=8` from a clean checkout of that commit in
+3 h 40 min. It did all that run 15 did, with the same results, and then passed `signoff/nhr_test.toml`
+(the 1.1 database with the `capture` mode added: SIGNOFF PASS, 30 passed, goals 12 of 12, frozen
+7 of 7, record 40 of 40), scan shift through the 16 chains with routed delays at FF and SS, the
+ATPG, the replay of its patterns on the netlist and the forced faults. The table is run 17's,
+whose figures equal run 15's. The figures that the ECO changed are marked, and the block's
+stuck-at coverage misses its 98% target.
+
+| Target | Specification | Measured (run 17) | Check |
 |---|---|---|---|
 | Throughput | at least 893 Mpps | 983.4 Mpps (workload), 983.3 Mpps (virus) | sign-off bench |
 | Latency | at most 22 cycles | 15 cycles | sign-off bench |
@@ -54,6 +62,8 @@ run 15's; the figures that the ECO changed are marked.
 | Signals on M1 to M7 | no signal above M7 | M2 to M7 | sign-off, floorplan check |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations (162,720 markers in the rules that stock blocks break), LVS pass | sign-off |
 | Cells | at most 62,000 | 22,762 synthesized, 23,445 placed, 28,383 routed; changed by the ECO (1.0: 27,664 routed) | sign-off, runs table |
+| Stuck-at test coverage | at least 98%, block figure (release 1.2) | 97.85%, missed by 0.15 points (fault coverage 96.67%); 71.44% with no wrapper | `make atpg`, `make atpg-replay`, `make atpg-faults` |
+| Capture timing (release 1.2) | setup and hold at SS, TT and FF | hold +13.0 ps at FF, +17.5 at TT, +22.8 at SS; setup +1,552.7 ps at SS | sign-off (1.2 configuration) |
 | Frozen from 1.0 | ports, pins, pin order, outline, clock tree, placement, logic | 0 changes in each; 719 cells added, none removed, resized or moved; 1,495 nets rerouted | sign-off (ECO configuration) |
 
 The power comes from the power virus (`+test=virus`). Paths through the SRAMs rest on their
@@ -62,25 +72,31 @@ which charge about 2.85 mW an instance whatever the access rate (31.0 mW against
 specification's access figures), so those figures and the drop are estimates. The runs are
 listed in [runs/runs.rst](runs/runs.rst), with a record of each.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds the block's production-test hand-off on the 1.1 netlist, with no layout change:
 the stuck-at test protocol (doc/interface.rst, Test mode), STIL patterns from the project's own
 ATPG (`atpg/`), their replay on the netlist with forced faults, and a `capture` mode in sign-off.
-Run 16 ran each piece on run 15's ECO database ([runs/test.rst](runs/test.rst)):
+`make signoff` writes the STIL file and the fault list into `build/nhr/eco/views`, beside 1.1's
+views. Run 16 developed each piece on run 15's ECO database, and run 17, the release run,
+repeated every figure ([runs/test.rst](runs/test.rst)):
 
-| Item | Run 16 |
+| Item | Run 17 |
 |---|---|
 | Stuck-at test coverage, block (ports driven and strobed) | 97.85% (fault coverage 96.67%) against the 98% asked for; 84.44% with the macros as black boxes |
 | Stuck-at test coverage, chip (no wrapper) | 71.44% (fault coverage 70.58%) |
-| Patterns | chain test, 708 single-capture and 344 four-pulse patterns; ATPG 47 min on one thread |
-| Replay on the netlist | 5,574,252 unload and output bits of 336,203 tester cycles match (Verilator, 1 h 7 min); 200 of 200 drawn detected faults forced into the netlist each mismatch, 0 of 50 redundant faults do (over the first 100 patterns) |
+| Patterns | chain test, 708 single-capture and 344 four-pulse patterns, byte for byte as in run 16; ATPG 27 min on one thread |
+| Replay on the netlist | 5,574,252 unload and output bits of 336,203 tester cycles match (Verilator, 29 min with the build); 200 of 200 drawn detected faults forced into the netlist each mismatch, 0 of 50 redundant faults do (over the first 100 patterns) |
 | Capture timing (10 ns) | hold +13.0 ps at FF, +17.5 at TT, +22.8 at SS; setup +1,552.7 ps at SS; SIGNOFF PASS of `signoff/nhr_test.toml` |
 
-It is not released: the one `make signoff` from a clean checkout that runs all of it has not
-run, and the block coverage misses 98%. The DFT change that would close it (a test-mode bypass
-around each macro and observation flops on its inputs, 99.87% at most by the ATPG's bound) is an
-RTL change and a new layout.
+The block coverage misses the 98% asked for by about 280 faults, on the macros' read side, on
+logic seen only at macro inputs and on the macros' clock pins. The DFT change that would close it
+is a test-mode bypass around each macro, with `rd_out` taken from the macro's own `wd_in`, and
+an XOR tree of each macro's inputs into a scan flop: 99.87% at most by the ATPG's bound.
+`make dft-estimate` prices it on run 15's ECO database at 2,115 cells (7.5% more), with the worst
+SRAM read path at SS going from +267.6 to +193.4 ps and the worst write path from +65.2 to
++62.0 ps (estimates, since the macros have a typical-only view). It is an RTL change and a new
+layout, a release of its own, and stays open.
 
 ## Release 1.1
 
@@ -112,7 +128,8 @@ THREADS=8` from a clean checkout of `0ea67c2`, 2 h 53 min, SIGNOFF PASS (29 pass
   minutes a corner on one core, and a copy of the FF SDF with one clock leaf of chain 0 made
   300 ps late fails chain 0 alone ([runs/netlist_sim.rst](runs/netlist_sim.rst)). Icarus runs no
   timing checks, so it catches races against zero hold, not the library's hold values. Release
-  1.1's `make signoff` (run 15) did not include it; `make signoff` runs it from the next release.
+  1.1's `make signoff` (run 15) did not include it; release 1.2's (run 17) ran it and passed at
+  FF and SS on the ECO database.
 - The bump pad is taken as 20 um square, so that three straps of its net lie under each bump;
   the chip must provide at least that (doc/integration.rst).
 - The SRAM power entries cannot go below zero, and the fakeram views carry their own clock pin
@@ -120,8 +137,8 @@ THREADS=8` from a clean checkout of `0ea67c2`, 2 h 53 min, SIGNOFF PASS (29 pass
   figures are high by that much current.
 - The memory BIST netlist run has no delays.
 
-- Release 1.2's stuck-at test coverage is 97.85% against 98% (run 16), and its one
-  `make signoff` from a clean checkout has not run. The forced-fault cross-check replays the 50
+- Release 1.2's stuck-at test coverage is 97.85% against 98% (runs 16 and 17). The DFT change
+  that would close it is a new release (above). The forced-fault cross-check replays the 50
   redundant faults over the first 100 patterns only. The ATPG calls some stuck scan enables
   detected by the chain test that the replay does not see on a small case; that case stays in
   `make atpg-replay-cases` as a listed miss ([runs/test.rst](runs/test.rst)).
@@ -149,8 +166,8 @@ also needs Debian's `rumur`, and the ATPG Debian's `libcadical-dev` and `zlib1g-
 | `make check-views` | the views read back in fresh openroad and sta sessions, as the chip team would |
 | `make eco`, `make eco-views` | release 1.1: the hold ECO on the 1.0 database, its GDS and views under `build/nhr/eco` |
 | `make hold-paths`, `make check-compare-views` | the worst hold endpoints of each mode on 1.0 and 1.1, and 1.1's views compared with 1.0's |
-| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database (2 h 32 min on 8 threads, run 15); since release 1.1 also the 1.2 sign-off configuration, the shift with routed delays, the ATPG and the replay, not yet run as one command |
-| `make atpg` | release 1.2: stuck-at patterns (STIL) and the fault list into `build/nhr/eco/views`, the summary into `runs/atpg_summary.txt` (47 min, one thread) |
+| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database, then the 1.2 sign-off configuration, the shift with routed delays, the ATPG, the replay and the forced faults (3 h 40 min on 8 threads, run 17) |
+| `make atpg` | release 1.2: stuck-at patterns (STIL) and the fault list into `build/nhr/eco/views`, the summary into `runs/atpg_summary.txt` (27 to 47 min, one thread) |
 | `make atpg-replay`, `make atpg-faults` | the patterns replayed on the ECO netlist in Verilator, and 200 drawn detected and 50 redundant faults forced into it |
 | `make dft-estimate` | the DFT change that the ATPG summary proposes for the macros, priced at SS on the ECO database into `runs/dft_estimate.txt` (2 minutes) |
 | `make atpg-tests`, `make atpg-replay-cases` | the ATPG's known-answer cases and the replay's small case with its bad inputs (both in `make ci`) |
