@@ -200,6 +200,12 @@ The ATPG wrote byte for byte the STIL file and fault list of run 16 (equal MD5 s
 The good replay took 29 minutes with its build (1 h 5 min in run 16), and the forced faults ran
 8 at a time.
 
+After the run, ``signoff run signoff/nhr_test.toml --release -j 6`` from the same checkout, on
+run 17's databases and with its own output folder, applied the release bars::
+
+    PASS  record       40 of 40 items passed, 0 s
+    SIGNOFF PASS nhr_test: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run, and weaknesses
 -----------------------
 

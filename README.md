@@ -37,7 +37,9 @@ Release 1.2 is commit `0ba38b2`: the 1.1 layout with the block's stuck-at test h
 3 h 40 min. It did all that run 15 did, with the same results, and then passed `signoff/nhr_test.toml`
 (the 1.1 database with the `capture` mode added: SIGNOFF PASS, 30 passed, goals 12 of 12, frozen
 7 of 7, record 40 of 40), scan shift through the 16 chains with routed delays at FF and SS, the
-ATPG, the replay of its patterns on the netlist and the forced faults. The table is run 17's,
+ATPG, the replay of its patterns on the netlist and the forced faults. `signoff run
+signoff/nhr_test.toml --release` on run 17's databases, from the same checkout, then gave
+SIGNOFF PASS (30 passed). The table is run 17's,
 whose figures equal run 15's. The figures that the ECO changed are marked, and the block's
 stuck-at coverage misses its 98% target.
 
