@@ -130,11 +130,12 @@ Signal                             Scheme          Reason
 ``rst_n``, ``reg_rst_n``           reset           outside pins, two-flop synchronizer each
 commit, BIST, snapshot requests    synchroniser    levels from the register domain
 commit, BIST, snapshot acks        synchroniser    levels from the core
+BIST lookup hold                   synchroniser    level from the core, kept through a reg reset
 core reset flag and its ack        synchroniser    levels, one each way
 staging words, table, index        qualified       stable while the commit request or ack is high
 snapshot clear                     qualified       stable while the snapshot request is high
 snapshot counters and last error   qualified       stable while the snapshot ack is high
-BIST results                       qualified       stable while the BIST ack is high
+BIST results                       qualified       fixed before the BIST ack until the next start
 =================================  ==============  ===============================================
 
 Each crossing path is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` and

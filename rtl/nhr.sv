@@ -83,6 +83,7 @@ module nhr #(
   // Crossings, core to register domain
   logic         commit_ack;
   logic         bist_ack;
+  logic         bist_hold;
   logic [9:0]   bist_fail;
   logic         bist_first_valid;
   logic [3:0]   bist_first_macro;
@@ -116,6 +117,7 @@ module nhr #(
     .commit_ack(commit_ack),
     .bist_request(bist_request),
     .bist_ack(bist_ack),
+    .bist_hold(bist_hold),
     .bist_fail(bist_fail),
     .bist_first_valid(bist_first_valid),
     .bist_first_macro(bist_first_macro),
@@ -148,6 +150,7 @@ module nhr #(
     .commit_ack(commit_ack),
     .bist_request(bist_request),
     .bist_ack(bist_ack),
+    .bist_hold(bist_hold),
     .bist_fail(bist_fail),
     .bist_first_valid(bist_first_valid),
     .bist_first_macro(bist_first_macro),

@@ -301,8 +301,11 @@ module nhr_bist (
     end
   end
 
+  // The results have no reset. The register domain may capture them up to two
+  // reg_clk cycles after a core reset that follows the acknowledge, so they
+  // change only at the next start.
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (start) begin
       fail_q <= '0;
       first_valid_q <= 1'b0;
       first_macro_q <= 4'd0;

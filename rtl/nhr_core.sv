@@ -40,6 +40,7 @@ module nhr_core
   // Memory BIST handshake
   input  logic                      bist_request,
   output logic                      bist_ack,
+  output logic                      bist_hold,
   output logic [9:0]                bist_fail,
   output logic                      bist_first_valid,
   output logic [3:0]                bist_first_macro,
@@ -360,6 +361,7 @@ module nhr_core
   logic [255:0] bist_wdata;
 
   assign pipeline_empty = ~req_ready & engine_idle & ~service_active & ~tunnel_active & ~transport_active & ~adjacency_active;
+  assign bist_hold = hold_lookups;
 
   nhr_bist u_bist (
     .clk(clk),

@@ -34,6 +34,7 @@ module nhr_regs
   // Memory BIST
   output logic         bist_request,
   input  logic         bist_ack,
+  input  logic         bist_hold,
   input  logic [9:0]   bist_fail,
   input  logic         bist_first_valid,
   input  logic [3:0]   bist_first_macro,
@@ -54,6 +55,7 @@ module nhr_regs
   // Levels from the core
   logic commit_ack_sync;
   logic bist_ack_sync;
+  logic bist_hold_sync;
   logic snapshot_ack_sync;
   logic flag_sync;
 
@@ -67,6 +69,14 @@ module nhr_regs
     .clk(clk),
     .async_in(bist_ack),
     .sync_out(bist_ack_sync)
+  );
+
+  // The core's lookup hold keeps a run in sight through a register-port reset,
+  // which clears the request while the run goes on to its end.
+  nhr_sync #(.WIDTH(1)) u_bist_hold_sync (
+    .clk(clk),
+    .async_in(bist_hold),
+    .sync_out(bist_hold_sync)
   );
 
   nhr_sync #(.WIDTH(1)) u_snapshot_ack_sync (
@@ -102,12 +112,14 @@ module nhr_regs
   logic             snapshot_clear_q;
 
   logic commit_busy;
+  logic bist_held;
   logic bist_busy;
   logic bist_running;
   logic bist_pass;
 
   assign commit_busy = commit_request_q || commit_ack_sync;
-  assign bist_busy = bist_request_q || bist_ack_sync;
+  assign bist_held = bist_request_q || bist_hold_sync;
+  assign bist_busy = bist_held || bist_ack_sync;
   assign bist_running = bist_request_q && !bist_done_q;
   assign bist_pass = bist_done_q && (bist_fail_q == '0);
 
@@ -123,7 +135,7 @@ module nhr_regs
 
   assign stage_word = stage_words[reg_addr[2:0]];
   assign id_word = {ID_CODE, ID_VERSION, 8'(LABEL_SLOTS)};
-  assign status_word = {28'd0, bist_busy, commit_request_q, bist_request_q, flag_sync};
+  assign status_word = {28'd0, bist_busy, commit_request_q, bist_held, flag_sync};
   assign commit_word = {14'd0, table_q, 4'd0, index_q};
   // Software sees busy until done or error. The stall lasts a few cycles
   // longer, until the core's acknowledge is seen low again.

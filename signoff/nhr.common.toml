@@ -30,13 +30,13 @@ sdc = ["constraints/bist.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.commit_request_reg*", "u_regs.bist_request_reg*", "u_regs.snapshot_request_reg*", "u_regs.reset_flag_ack_reg*", "u_core.commit_ack_reg*", "u_core.bist_ack_reg*", "u_core.snapshot_ack_reg*", "u_core.core_reset_flag_reg*"]
-reason = "request and acknowledge levels of the four-phase handshakes between the register port and the core, each into a two-flop synchronizer"
+from = ["u_regs.commit_request_reg*", "u_regs.bist_request_reg*", "u_regs.snapshot_request_reg*", "u_regs.reset_flag_ack_reg*", "u_core.commit_ack_reg*", "u_core.bist_ack_reg*", "u_core.bist_hold_reg*", "u_core.snapshot_ack_reg*", "u_core.core_reset_flag_reg*"]
+reason = "request and acknowledge levels of the four-phase handshakes between the register port and the core, and the BIST lookup hold, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.stage_data*", "u_regs.commit_table*", "u_regs.commit_index*", "u_regs.snapshot_clear_reg*", "u_core.bist_fail*", "u_core.bist_first_*", "u_core.snapshot_counters*", "u_core.snapshot_last_error*"]
-reason = "held still while the request or acknowledge level that goes with them is high, and read only once that level has passed its synchronizer"
+reason = "held still while the request or acknowledge level that goes with them is high (the BIST results from before their acknowledge until the next start), and read only once that level has passed its synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -1999,18 +1999,35 @@ module nhr_tb;
       registers.commit_and_wait(table_id, index, entry);
     end
 
-    // BIST runs to its end through a register-port reset, and then releases the lookups
+    // BIST runs to its end through a register-port reset, and then releases the lookups. Until then STATUS
+    // shows it, a start is refused, and a commit written meanwhile is served after the run and stands.
+    stop_stream();
     bist_started = core_edges;
     start_bist();
     core_cycles(1000);
     model.bist_finished();
     register_reset_pulse(3);
+    wait (!register_in_reset);
+    repeat (6) @(posedge port_clk);
+    registers.expect_value(REG_STATUS, 32'((1 << STATUS_HELD) | (1 << STATUS_BIST_BUSY)));
+    registers.expect_refused(1, REG_BIST_CONTROL, 32'h1);
+    registers.expect_value(REG_BIST_STATUS, 32'h0);
+    registers.commit(SERVICE, chain_service[2], varied_entry(SERVICE, chain_service[2]));
+    registers.expect_value(REG_COMMIT_STATUS, 32'(1 << COMMIT_BUSY));
+    registers.expect_value(REG_STATUS, 32'((1 << STATUS_HELD) | (1 << STATUS_COMMIT_BUSY) | (1 << STATUS_BIST_BUSY)));
     bist_closed = 0;
     wait_ready_high(60000);
     if (core_edges - bist_started < 40000)
       fail($sformatf("lookups released %0d cycles after BIST started", core_edges - bist_started));
+    registers.wait_commit(status);
+    if (status != 32'(1 << COMMIT_DONE))
+      fail($sformatf("COMMIT_STATUS %08h for the commit written during BIST", status));
     core_cycles(30);
     hold_expected = 0;
+    registers.expect_value(REG_STATUS, 32'h0);
+    single_lookup(chain_service[2]);
+    start_stream();
+    core_cycles(500);
     check_macro_contents();
     core_cycles(500);
     stop_stream();
@@ -2120,6 +2137,56 @@ module nhr_tb;
     release_lookups();
     core_cycles(300);
     stop_stream();
+    core_reset_after_bist();
+  endtask
+
+  // A core reset from 0 to 20 ns after the core raises its acknowledge at the end of a failing run, in steps
+  // of a quarter of a reg_clk cycle at 250 and at 125 MHz. BIST_STATUS must then show the failing macro and BIST_FAIL
+  // its first failure, or the run aborted, and never a pass. The acknowledge is not a port: it rises two
+  // core edges after the last access of the run, which the service bank models count.
+  localparam int BIST_SERVICE_ACCESSES = 2 * 10 * 2048;
+
+  task automatic core_reset_after_bist();
+    logic [31:0] status;
+    logic [31:0] first_fail;
+    logic [31:0] expected_status;
+    logic [31:0] expected_fail;
+    real saved_half = register_half;
+    watchdog_ns = $realtime + 2.5e6;
+    clear_faults();
+    for (int address = 0; address < MACRO_DEPTH[5]; address++)
+      stick_bit(5, address, 40, 1'b1);
+    bist_expectation(expected_status, expected_fail);
+    for (int rate = 0; rate < 2; rate++) begin
+      register_half = (rate == 0) ? 2.0 : 4.0;
+      for (int offset = 0; offset <= 20; offset += rate + 1) begin
+        longint accesses_before = enable_counts[0];
+        realtime acknowledge_time;
+        start_bist();
+        while (enable_counts[0] < accesses_before + BIST_SERVICE_ACCESSES)
+          @(negedge clk);
+        acknowledge_time = $realtime - core_half + 4.0 * core_half;
+        #(acknowledge_time + offset - $realtime);
+        bist_closed = 0;
+        rst_n = 0;
+        #(10.0 * core_half);
+        rst_n = 1;
+        hold_expected = 0;
+        model.bist_finished();
+        registers.wait_core_flag_clear();
+        repeat (100) @(posedge port_clk);
+        registers.read(REG_BIST_STATUS, status);
+        registers.read(REG_BIST_FAIL, first_fail);
+        note($sformatf("core reset %0d ns after the acknowledge, register port at %0.0f MHz: BIST_STATUS %08h, BIST_FAIL %08h",
+                       offset, 500.0 / register_half, status, first_fail));
+        if (status[BIST_ABORTED] ? (status != 32'(1 << BIST_ABORTED)) :
+            (status != expected_status || first_fail != expected_fail))
+          fail($sformatf("BIST_STATUS %08h, BIST_FAIL %08h after a core reset %0d ns after the acknowledge at %0.0f MHz",
+                         status, first_fail, offset, 500.0 / register_half));
+      end
+    end
+    register_half = saved_half;
+    check_macro_contents();
   endtask
 
   // ---------------------------------------------------------------------
