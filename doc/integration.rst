@@ -255,8 +255,9 @@ in Trent-NHR interface (Register port, Memory BIST). A run goes as follows:
 
 1. Write 1 to ``BIST_CONTROL`` (0x18) bit 0. The block stops accepting lookups, lets those already
    accepted finish, and runs March C- on all ten macros at once.
-2. Poll ``BIST_STATUS`` (0x19) until bit 1 (done) is set, about 41,000 core cycles later. Bit 2
-   shows a pass, bits 13:4 a fail for each macro and bit 3 a run aborted by a core reset.
+2. Poll ``BIST_STATUS`` (0x19) until bit 1 (done) or bit 3 (aborted by a core reset) is set,
+   about 41,000 core cycles later. With done, bit 2 shows a pass and bits 13:4 a fail for each
+   macro.
 3. On a fail, ``BIST_FAIL`` (0x1A) gives the first failing macro in bits 19:16 and its address in
    bits 10:0. Macros 0 and 1 are the service banks, 2 and 3 the tunnel banks, 4 to 7 the
    transport banks and 8 and 9 the adjacency banks.

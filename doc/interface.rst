@@ -78,7 +78,8 @@ returns one. A credit returned at edge ``e`` can be taken by a lookup accepted a
 at the earliest, and ``req_ready`` is high in the cycle before edge ``e + 2`` if nothing else
 holds it. With no credit returned, exactly 48 lookups are accepted and ``req_ready`` then stays
 low. The header editor must return each credit within 16 cycles of the result and never return
-more credits than results it has taken. It is reset with the core domain, and credits in flight
+more credits than results it has taken. A credit may be returned from the cycle in which its
+result is on ``res_*``. The header editor is reset with the core domain, and credits in flight
 at a core reset are forgotten on both sides.
 
 Results
@@ -198,25 +199,28 @@ Address    Name                Kind  Contents
 =========  ==================  ====  ============================================================
 0x00       ``ID``              R     0x4E48 in 31:16, version 0x01 in 15:8, ``LABEL_SLOTS`` in 7:0
 0x01       ``STATUS``          R     0 core in reset, 1 lookups held by BIST, 2 commit busy,
-                                     3 BIST busy
+                                     3 BIST busy (from a start until lookups are released)
 0x08-0x0F  ``STAGE0-7``        RW    staged entry data, word ``k`` holding data bits
                                      ``32k + 31 : 32k``; no reset
 0x10       ``COMMIT``          RW    write: table in 17:16 (0 service, 1 tunnel, 2 transport,
-                                     3 adjacency), index in 11:0; starts a commit. Read: the last
-                                     table and index written
+                                     3 adjacency), index in 11:0; starts a commit; other bits of
+                                     a write are ignored. Read: the last table and index written
 0x11       ``COMMIT_STATUS``   R     0 busy, 1 done, 2 error
 0x18       ``BIST_CONTROL``    RW    write 1 to bit 0 to start, 1 to bit 1 to release lookups.
                                      Reads zero
 0x19       ``BIST_STATUS``     R     0 running, 1 done, 2 pass, 3 aborted, 13:4 fail per macro
 0x1A       ``BIST_FAIL``       R     31 valid, 19:16 first failing macro, 10:0 its address
-0x1F       ``ERROR_CONTROL``   RW    write 1 to bit 0 to clear every error counter; reads zero
+0x1F       ``ERROR_CONTROL``   RW    write 1 to bit 0 to clear every error counter and
+                                     ``LAST_ERROR``; reads zero
 0x20-0x23  ``CORRECTED0-3``    R     corrected errors of service, tunnel, transport, adjacency
 0x24-0x27  ``UNCORRECTED0-3``  R     uncorrectable errors, same order
 0x28       ``LAST_ERROR``      R     31 valid, 30 uncorrectable, 17:16 table, 11:0 index
 =========  ==================  ====  ============================================================
 
-Bits not named read as zero. All registers but the staging words are reset by ``reg_rst_n``,
-except that ``COMMIT`` keeps its table and index through a register-port reset.
+Bits not named read as zero. A register-port reset clears the other registers, except that
+``COMMIT`` keeps its table and index. The error counters, ``LAST_ERROR`` and ``STATUS`` bits 0, 1
+and 3 show core state. That reset does not clear them, and they are valid from the first access
+after it.
 
 Commits
 -------
@@ -227,10 +231,10 @@ lookup stream and writes the whole entry when that slot passes the table. Index 
 table's size are ignored.
 
 The ``COMMIT`` write is acknowledged at once and sets ``COMMIT_STATUS`` to busy, clearing done
-and error. Busy and done are never read together. The core captures the staged words within a few cycles, then takes the next edge at
-which no lookup is accepted for any other reason, or holds ``req_ready`` low for one cycle to make
-one. That edge is the commit's slot: every lookup accepted before it reads the old entry and
-every lookup accepted after it reads the new one. A commit takes no credit and produces no
+and error. Busy and done are never read together. The core captures the staged words within a
+few cycles, then holds ``req_ready`` low for one cycle. The edge at the end of that cycle is the
+commit's slot: every lookup accepted before it reads the old entry and every lookup accepted
+after it reads the new one. A commit takes no credit and produces no
 result. When the entry is written, ``COMMIT_STATUS`` shows done and not busy, about 40 core
 cycles after the write.
 
@@ -255,7 +259,8 @@ Macros are numbered 0 and 1 for service banks 0 and 1, 2 and 3 for the tunnel ba
 the transport banks and 8 and 9 for the adjacency banks.
 
 The tables then hold test patterns, so lookups stay held, with ``req_ready`` low, until software
-writes 1 to ``BIST_CONTROL`` bit 1. Commits are served in that time, so the tables can be loaded
+writes 1 to ``BIST_CONTROL`` bit 1. Lookups are held, and released, within six core cycles after
+the write's ``reg_ack`` rises. Commits are served in that time, so the tables can be loaded
 before traffic returns. A release before BIST is done, and a start while BIST is busy, complete
 with ``reg_err``. A commit written while BIST runs is served when the run ends.
 
@@ -284,7 +289,11 @@ A core reset alone drops the lookups in flight and any commit slot that has not 
 entry. ``res_valid`` is low from that cycle. The free credits return to 48 and ``req_ready``
 rises within four cycles after ``rst_n`` rises. Tables keep their contents, except that an entry
 whose commit slot was in flight may or may not be written. BIST in progress is aborted
-(``BIST_STATUS`` aborted) and lookups are released. The register domain learns of the core reset
+(``BIST_STATUS`` aborted) and lookups are released. A start that completed just before the
+register domain sees the flag is aborted too. A run already done keeps its ``BIST_STATUS``, and
+lookups are released. A reset within three ``reg_clk`` cycles after a run ends leaves either that
+run's result or aborted. After an aborted run the tables are undefined until software reloads
+them. The register domain learns of the core reset
 through a flag that the core holds from its reset until the register domain has acknowledged it
 and the commit and BIST requests are seen low, and at least 32 core cycles after the reset ends.
 The core takes no commit and starts no BIST while the flag is up. ``reg_clk`` must run at
@@ -293,7 +302,8 @@ The core takes no commit and starts no BIST while the flag is up. ``reg_clk`` mu
 - a busy commit completes with done and error, and software commits the entry again (writing a
   whole entry twice is harmless),
 - a write to ``COMMIT`` or a start of BIST completes with ``reg_err``,
-- a read of an error counter, or a write of ``ERROR_CONTROL``, completes with ``reg_err``, and
+- a read of an error counter or of ``LAST_ERROR``, or a write of ``ERROR_CONTROL``, completes
+  with ``reg_err``, and
   one that was waiting for its snapshot completes so too,
 - ``STATUS`` bit 0 reads 1.
 
@@ -304,7 +314,9 @@ A register-port reset alone leaves lookups running. It clears the register domai
 A commit whose entry the core has already captured is still written, but not acknowledged, and
 the core returns to idle before it looks at a new request. ``COMMIT``'s table and index and the
 staging words keep their values, so a captured commit is written to the entry that software
-named. BIST already started runs to its end, after which lookups are released. ``reg_ack`` rises
+named. BIST already started runs to its end, after which lookups are released.
+``BIST_STATUS`` and ``BIST_FAIL`` read zero after the reset, and the run's result is not
+reported. ``STATUS`` bits 1 and 3 show the run until it ends. ``reg_ack`` rises
 at the earliest in the cycle after the first ``reg_clk`` edge at which the synchronized reset is
 released.
 
