@@ -99,19 +99,29 @@ set_max_delay 1000 -ignore_clock_latency -from $held_requests -to [get_clocks cl
 set_false_path -hold -from $held_requests -to [get_clocks clk]
 
 # Crossings from clk to reg_clk
-# The commit, BIST and snapshot acknowledges, the BIST lookup hold and the core
-# reset flag enter two-flop synchronizers in the register file, bounded to one
-# reg_clk cycle.
-set register_sync_stages [get_pins u_regs.*stage1_q*/D]
+# The commit, BIST and snapshot acknowledges and the core reset flag enter
+# two-flop synchronizers in the register file, bounded to one reg_clk cycle.
+set register_sync_stages [get_pins {u_regs.u_commit_ack_sync.stage1_q*/D u_regs.u_bist_ack_sync.stage1_q*/D
+  u_regs.u_snapshot_ack_sync.stage1_q*/D u_regs.u_reset_flag_sync.stage1_q*/D}]
 set_max_delay 4000 -ignore_clock_latency -to $register_sync_stages
 set_false_path -hold -to $register_sync_stages
 
-# The BIST result and the counter snapshot are registered in the core before
-# their acknowledge rises. The BIST result then changes only at the next start,
-# and the snapshot only at the next request, both after this request has
-# fallen, and neither has a reset. The register file reads them two reg_clk
-# cycles after the acknowledge at the earliest, so one reg_clk cycle on the
-# wire keeps them ahead of it.
+# The BIST lookup hold must reach its synchronizer two reg_clk cycles after a
+# start, because a register-port reset of three cycles can clear the request
+# before the core answers and the next access must still see the run. The
+# round trip is 1 ns of wire to the core, four core cycles through its
+# synchronizer and the BIST state (one for a late first stage), and this wire,
+# bounded to one core cycle, so the hold arrives 2 ns ahead of that edge.
+set hold_sync_stage [get_pins u_regs.u_bist_hold_sync.stage1_q*/D]
+set_max_delay 1000 -ignore_clock_latency -to $hold_sync_stage
+set_false_path -hold -to $hold_sync_stage
+
+# The BIST result and the counter snapshot are registered in the core no later
+# than the edge at which their acknowledge rises. The BIST result then changes
+# only at the next start, and the snapshot only at the next request, both
+# after this request has fallen, and neither has a reset. The register file
+# reads them two reg_clk cycles after the acknowledge at the earliest, so one
+# reg_clk cycle on the wire keeps them ahead of it.
 set held_results [get_cells {u_core.bist_fail* u_core.bist_first_* u_core.snapshot_counters* u_core.snapshot_last_error*}]
 set_max_delay 4000 -ignore_clock_latency -from $held_results -to [get_clocks reg_clk]
 set_false_path -hold -from $held_results -to [get_clocks reg_clk]

@@ -220,7 +220,9 @@ Address    Name                Kind  Contents
 Bits not named read as zero. A register-port reset clears the other registers, except that
 ``COMMIT`` keeps its table and index. The error counters, ``LAST_ERROR`` and ``STATUS`` bits 0, 1
 and 3 show core state. That reset does not clear them, and they are valid from the first access
-after it.
+after it. ``STATUS`` bits 0, 1 and 3 reach the register port through synchronizers and can lag the
+core by up to three ``reg_clk`` cycles, so a BIST start written that soon after the release is
+still refused.
 
 Commits
 -------

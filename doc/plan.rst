@@ -135,7 +135,7 @@ core reset flag and its ack        synchroniser    levels, one each way
 staging words, table, index        qualified       stable while the commit request or ack is high
 snapshot clear                     qualified       stable while the snapshot request is high
 snapshot counters and last error   qualified       stable while the snapshot ack is high
-BIST results                       qualified       fixed before the BIST ack until the next start
+BIST results                       qualified       fixed from the BIST ack until the next start
 =================================  ==============  ===============================================
 
 Each crossing path is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` and

@@ -36,7 +36,7 @@ reason = "request and acknowledge levels of the four-phase handshakes between th
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.stage_data*", "u_regs.commit_table*", "u_regs.commit_index*", "u_regs.snapshot_clear_reg*", "u_core.bist_fail*", "u_core.bist_first_*", "u_core.snapshot_counters*", "u_core.snapshot_last_error*"]
-reason = "held still while the request or acknowledge level that goes with them is high (the BIST results from before their acknowledge until the next start), and read only once that level has passed its synchronizer"
+reason = "held still while the request or acknowledge level that goes with them is high (the BIST results from the edge at which their acknowledge rises until the next start), and read only once that level has passed its synchronizer"
 
 [[crossing]]
 scheme = "reset"
