@@ -172,6 +172,26 @@ foreach column $columns column_index {0 1 2 3} {
         lappend order {*}[lindex $unit 2]
       }
     }
+
+    # scan_out is timed on clk and shows the last flop's output in
+    # functional use too, so a chain that would end on a register-port flop
+    # ends on its last plain core flop instead.
+    set last [lindex $order end]
+    if {[string match u_regs* [$last getName]]} {
+      set index [llength $order]
+      while {[incr index -1] >= 0} {
+        set name [[lindex $order $index] getName]
+        if {![string match u_regs* $name] && ![string match *sync*stage* $name]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "scan chain [llength $chains] holds no core flop to end on"
+      }
+      set core_flop [lindex $order $index]
+      set order [lreplace $order $index $index]
+      lappend order $core_flop
+    }
     lappend chains $order
   }
 }

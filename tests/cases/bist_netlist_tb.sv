@@ -494,6 +494,8 @@ module bist_netlist_tb;
     lookups_held = 1'b0;
     write_register(REG_BIST_CONTROL, 32'h2);
     wait_accepted(accepted_before, 200);
+    // STATUS follows the core's release up to three reg_clk cycles late
+    repeat (3) @(posedge reg_clk);
     read_register(REG_STATUS, data);
     if (data[STATUS_HELD] !== 1'b0)
       error($sformatf("STATUS %08h after the release", data));
