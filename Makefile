@@ -42,15 +42,17 @@ test: ci
 # group on the 1.0 database and on the ECO's (the 1.1 configuration, then
 # 1.2's with the capture mode), then the own checks on the ECO's, the
 # stuck-at patterns and their replay included. The 1.0 sign-off run goes
-# side by side with the ECO, which reads only the 1.0 database. The own
-# checks run even when a sign-off run fails, and the target fails if
-# anything did.
+# side by side with the ECO, which reads only the 1.0 database. The long
+# checks run beside the ECO's sign-off runs and the short checks, as two
+# serial groups, the patterns only once the views are compared, because
+# they add a file to the views folder. The own checks run even when a
+# sign-off run fails, and the target fails if anything did.
 ECO_CONFIG := signoff/nhr_eco.toml
 TEST_CONFIG := signoff/nhr_test.toml
 ECO_CHECK_VARS := FINAL_ODB=$(ECO_DIR)/nhr_eco.odb SIGNOFF_RUN=build/signoff/nhr_eco \
   CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) IR_CONFIG=$(ECO_CONFIG) ROUTED_SPEF=$(ECO_DIR)/nhr_eco.spef
-ECO_OWN_CHECKS := $(CHECKS) check-scan-shift-sdf check-compare-views hold-paths drop-map ir-results eco-pictures \
-  atpg atpg-replay atpg-faults
+ECO_OWN_CHECKS := $(CHECKS) hold-paths drop-map ir-results eco-pictures
+ECO_LONG_GROUPS := check-scan-shift-sdf atpg,atpg-replay,atpg-faults
 
 signoff:
 	@mkdir -p build && date +%s > build/signoff_started
@@ -60,6 +62,14 @@ signoff:
 	{ $(MAKE) --no-print-directory eco eco-views > build/eco_make.log 2>&1; echo $$? > build/eco_make.rc; } & \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/nhr || { status=1; failed="signoff"; }; \
 	wait; cat build/eco_make.log; \
+	$(MAKE) --no-print-directory check-compare-views $(ECO_CHECK_VARS) || { status=1; failed="$$failed check-compare-views"; }; \
+	rm -f build/long_checks.failed; \
+	for group in $(ECO_LONG_GROUPS); do \
+	  { for check in $$(echo $$group | tr , ' '); do \
+	      $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) ATPG_JOBS=$(THREADS) > build/$$check.log 2>&1 \
+	        || echo $$check >> build/long_checks.failed; \
+	    done; } & \
+	done; \
 	if [ "$$(cat build/eco_make.rc)" = 0 ]; then \
 	  signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/nhr_eco || { status=1; failed="$$failed signoff-eco"; }; \
 	  signoff run $(TEST_CONFIG) -j $(THREADS) --out build/signoff/nhr_test || { status=1; failed="$$failed signoff-test"; }; \
@@ -67,6 +77,9 @@ signoff:
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) ATPG_JOBS=$(THREADS) || { status=1; failed="$$failed $$check"; }; \
 	done; \
+	wait; \
+	for check in $$(echo $(ECO_LONG_GROUPS) | tr , ' '); do cat build/$$check.log; done; \
+	if [ -f build/long_checks.failed ]; then status=1; failed="$$failed $$(cat build/long_checks.failed | tr '\n' ' ')"; fi; \
 	elapsed=$$(( $$(date +%s) - $$(cat build/signoff_started) )); \
 	echo "make signoff: wall time $$((elapsed / 3600)) h $$((elapsed % 3600 / 60)) min at THREADS=$(THREADS)"; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: all passed"; fi; \

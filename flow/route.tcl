@@ -106,6 +106,13 @@ proc repair_routed_hold {mode database spef report} {
 
   # The routed wires also broke the slew limit on one wide net.
   repair_design
+
+  # Setup is repaired once more in the functional mode, because the
+  # extracted wires can take 40 ps from the global route's estimate, most
+  # of it on the BIST select that fans out to every macro input.
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
+  }
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   detailed_placement
 
