@@ -27,8 +27,8 @@ nhr,bench_virus_sram_access_rate_tunnel_bank1,0.494
 nhr,cell_area_um2,4139.15
 nhr,core_area_um2,39197.5
 nhr,die_area_um2,40933.8
-nhr,excepted_endpoints,2312
-nhr,exceptions,16
+nhr,excepted_endpoints,2320
+nhr,exceptions,18
 nhr,hold_slack_ns,0.004548
 nhr,max_delays_ns,5
 nhr,period_ns,1
@@ -65,8 +65,8 @@ nhr_eco,bench_virus_sram_access_rate_tunnel_bank1,0.494
 nhr_eco,cell_area_um2,4191.56
 nhr_eco,core_area_um2,39197.5
 nhr_eco,die_area_um2,40933.8
-nhr_eco,excepted_endpoints,2312
-nhr_eco,exceptions,16
+nhr_eco,excepted_endpoints,2320
+nhr_eco,exceptions,18
 nhr_eco,hold_slack_ns,0.013005
 nhr_eco,max_delays_ns,5
 nhr_eco,period_ns,1
@@ -103,8 +103,8 @@ nhr_test,bench_virus_sram_access_rate_tunnel_bank1,0.494
 nhr_test,cell_area_um2,4191.56
 nhr_test,core_area_um2,39197.5
 nhr_test,die_area_um2,40933.8
-nhr_test,excepted_endpoints,2312
-nhr_test,exceptions,18
+nhr_test,excepted_endpoints,2320
+nhr_test,exceptions,20
 nhr_test,hold_slack_ns,0.013005
 nhr_test,max_delays_ns,5
 nhr_test,period_ns,1
