@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. A second review of the same kind followed (rows R10 to R14), R15 came from the hold
-figures of release 1.0, and R16 from the test hand-off that releases 1.0 and 1.1 lack. Each row
+figures of release 1.0, and R16 from the test hand-off that releases 1.0 and 1.1 lack. R17 and
+R18 came from failing bench checks on memory BIST across resets, and R19 from a review of the same
+kind of their fix. Each row
 gives the case that failed, its severity, the fix now in the plan or the specification, and the
 test or run that covers it. Test names are runs of the testbench (``+test=NAME``).
 
@@ -138,11 +140,35 @@ test or run that covers it. Test names are runs of the testbench (``+test=NAME``
      - high
      - Release 1.2 adds the test protocol to the specification, a stuck-at ATPG with STIL
        patterns for the 1.1 netlist, their replay on the netlist with forced faults, and a
-       ``capture`` mode in sign-off. The block figure is 97.85% test coverage against 98%, so
-       the DFT change that would close it (a test-mode bypass around the macros and
-       observation flops on their inputs) stays open.
-     - ``make atpg``, ``make atpg-replay``, ``make atpg-faults`` and the 1.2 sign-off
-       configuration, runs 16 and 17; ``make atpg-tests`` and ``make atpg-replay-cases`` in CI
+       ``capture`` mode in sign-off. The block figure was 97.85% test coverage against 98% on
+       that netlist and is 98.26% on release 1.3's. The DFT change that would give it a margin
+       (a test-mode bypass around the macros and observation flops on their inputs) is not made.
+     - ``make atpg``, ``make atpg-replay``, ``make atpg-faults`` and the test sign-off
+       configuration, runs 16, 17 and 20; ``make atpg-tests`` and ``make atpg-replay-cases`` in CI
+   * - R17
+     - A register-port reset during BIST cleared the only request through which the register
+       domain saw the run: ``STATUS`` read 0, a new start was accepted, and the core began it in
+       the cycle after the first run, overwriting a commit that took that one free cycle.
+     - high
+     - The core's lookup hold crosses to the register domain by a synchronizer of its own and is
+       ORed into ``STATUS`` bits 1 and 3 and into the check that refuses a start.
+     - ``register_reset`` (``STATUS``, a refused start and a commit written during the run, after
+       a register-port reset); run 20
+   * - R18
+     - A core reset within about two ``reg_clk`` cycles after a failing run ended cleared the
+       core's results before the register domain captured them, so ``BIST_STATUS`` read done
+       and pass.
+     - high
+     - The results have no reset and change only at a start.
+     - ``bist_fail`` (a core reset 0 to 20 ns after the acknowledge, at 250 and 125 MHz); run 20
+   * - R19
+     - After R17's fix, a register-port reset of three cycles that clears a start's request
+       before the core answers needs the hold back within two ``reg_clk`` cycles. Under the
+       4 ns bound of the other acknowledges the round trip could reach 8 ns, and with 4.2 ns on
+       that wire a simulation accepted a second start again.
+     - medium
+     - The hold's wire is bounded to one core cycle (round trip at most 6 ns).
+     - The constraint (func, bist) and sign-off timing of run 20
 
 The plan's own clock insertion and skew scripts stay, because the command's clock figures count
 only the level's registers and leave out the macros' clock pins, which the specification's

@@ -5,37 +5,39 @@ Integration notes
 flat ASAP7 block of 185.112 x 221.130 um with ten SRAM macros, clocked at 1.0 GHz from the spine
 at its southwest corner. The behaviour at the ports is specified in Trent-NHR interface, and the
 floorplan, power grid and clock tree are described in Trent-NHR plan. These notes describe
-release 1.1 (commit ``445deb4``), which is release 1.0 (commit ``a48bdec``) with hold buffers
-added by an ECO on its routed database. Figures come from run 15, the one ``make signoff`` from a
-clean checkout that built and signed off both, and from the views written from its ECO
-database. Run 15 rebuilt the databases of runs 13 and 14 exactly. Release 1.2 (commit
-``0ba38b2``) adds the stuck-at patterns and a timed capture cycle on the same layout (Stuck-at
-patterns, below). Run 17, its one ``make signoff``, rebuilt run 15's databases exactly.
+release 1.3 (commit ``8ef7c69``). Its RTL mends memory BIST across resets, so the block was laid
+out anew by the flow of release 1.0, then given the hold ECO of release 1.1 on its routed
+database and the stuck-at patterns of release 1.2. Figures come from run 20, the one ``make
+signoff`` from a clean checkout that built and signed off all three, and from the views written
+from its ECO database.
 
-Changes in release 1.1
+Changes in release 1.3
 ----------------------
 
-The ECO adds 719 hold buffers in free sites and routes only their nets. Ports, pins, the pin order,
-the outline, the clock tree and the placement of every 1.0 cell are unchanged, which sign-off's
-frozen check confirms against the 1.0 database. Hold at FF rises from +4.5 ps to +13.0 ps in every
-mode, and setup at SS is +23.6 ps in func and bist. The LEF, the pin order and the scan chain list
-are equal to 1.0's (``make check-compare-views``, run 15). The netlist differs by the added
-buffers, and the timing models by values only (every arc moves a little; the largest change is on
-``req_service[0]``, behind new hold buffers, with 34.7 ps more setup and 32.0 ps less hold required
-at SS). The block's port budgets (Port timing) still hold in every mode, and a chip floorplan and
-clock spine built for 1.0 take 1.1 unchanged.
+Software sees two changes, both in memory BIST (Trent-NHR interface, Memory BIST and Resets).
+``STATUS`` bits 1 and 3 follow the core's lookup hold, so a register-port reset during a run no
+longer hides the run or lets a second start through. A core reset just after a run no longer
+clears its result, so a failing macro can no longer read as passing.
 
-Release 1.0 kept only +4.5 ps of hold inside the block and asked the chip to time hold flat
-through it. Flat timing of a top in this kit has read hold inside a block 4 to 6 ps worse than
-the block alone, and the block now keeps that margin itself. Flat timing of the chip through the
-block is still good practice before tape-out, but the block no longer depends on it.
+The ports, the pin placement and order, the outline and the power grid come from unchanged
+scripts and are as in release 1.2, so a chip floorplan and spine built for 1.2 take 1.3. The
+netlist, the SPEF, the GDS, the timing models and the order of the scan chains are new, and so
+are the stuck-at patterns, which the tester must take again.
+
+The ECO adds 726 hold buffers in free sites and routes only their nets. Every other cell,
+the pins and the clock tree stay as routed, which sign-off's frozen check confirms against the
+routed database. Hold at FF rises from +5.0 ps to +12.2 ps in every mode, and setup at SS is
++22.6 ps in func and +30.1 ps in bist. The block keeps that hold inside itself because flat timing of a top
+in this kit has read hold inside a block 4 to 6 ps worse than the block alone. Flat timing of the
+chip through the block is still good practice before tape-out, but the block does not depend on
+it.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes every view of release 1.1 from the ECO database into
+``make eco-views`` writes every view of the release from the ECO database into
 ``build/nhr/eco/views``, each kind in an openroad session of its own (``flow/views.tcl``), as
-``make views`` does for 1.0 into ``build/nhr/views``. ``make check-views`` then reads them back as
+``make views`` does for the routed database before the ECO into ``build/nhr/views``. ``make check-views`` then reads them back as
 the chip team would (``scripts/check_views.sh``).
 
 .. list-table::
@@ -77,8 +79,8 @@ The timing models are written from the functional mode only, so scan shift and B
 with the netlist, the SPEF and their SDC. The constraints need nothing from the project or the
 sign-off tools. Their port delays name the register clock pin nearest the mean arrival as
 ``-reference_pin``, so they are meant for the block's netlist and not for the models. Read with
-the netlist and SPEF in sta at SS (``make check-views``, run 15), they give +21.0 ps of setup slack in ``func`` and ``bist`` and +1,552.7 ps in
-``shift``, against +23.6, +23.6 and +1,552.7 ps at sign-off, which extracts its own parasitics.
+the netlist and SPEF in sta at SS (``make check-views``, run 20), they give +22.6 ps of setup slack in ``func``, +30.4 ps in ``bist`` and +1,597.3 ps
+in ``shift``, against +22.6, +30.1 and +1,597.3 ps at sign-off, which extracts its own parasitics.
 
 Pins
 ----
@@ -109,12 +111,12 @@ the latest clock arrival at a register or SRAM clock pin:
 ======  ==================  ==================  =================
 Corner  Own clock check     Timing model        Skew (own check)
 ======  ==================  ==================  =================
-SS      297.4 ps            287.4 ps            56.6 ps
-TT      245.2 ps            238.6 ps            52.3 ps
-FF      220.3 ps            215.7 ps            52.4 ps
+SS      301.1 ps            291.1 ps            61.3 ps
+TT      241.3 ps            234.7 ps            50.6 ps
+FF      215.9 ps            211.4 ps            50.3 ps
 ======  ==================  ==================  =================
 
-The own check (``make check-clock-tree``, run 15) reads the sign-off run's parasitics without
+The own check (``make check-clock-tree``, run 20) reads the sign-off run's parasitics without
 derates. The model column is the clock tree path of ``clk`` in ``nhr_*.lib``, which a chip-level
 timer adds on its own. The limits are 350 ps of insertion and 80 ps of skew at every corner.
 
@@ -167,8 +169,8 @@ check. The header editor must return each credit within 16
 cycles of its result, and the 48 credits cover the 22-cycle latency bound with that return time.
 
 The models time the ports against the ``clk`` pin rather than the mean arrival. With every port
-timed edge to edge against that pin, ``nhr_SS.lib`` reads 425.7 ps of setup slack and -184.0 ps of
-hold slack (``make check-views``, run 15). The hold figure reflects the insertion delay seen from the pin, so the chip's registers
+timed edge to edge against that pin, ``nhr_SS.lib`` reads 454.5 ps of setup slack and -185.9 ps of
+hold slack (``make check-views``, run 20). The hold figure reflects the insertion delay seen from the pin, so the chip's registers
 that talk to the block must be clocked from the spine in balance with the block's own.
 
 Power
@@ -184,23 +186,23 @@ the grid at three points on each of these straps, 6 um apart, and nowhere else. 
 only VDD and VSS, as 2.0 um strap pairs at a 6.25 um pitch, and all of them are pins in
 ``nhr.lef``.
 
-In the power virus run 15 drew 61.1 mW at TT (0.70 V), which is 87.3 mA a rail, or about
+In the power virus run 20 drew 61.1 mW at TT (0.70 V), which is 87.3 mA a rail, or about
 10.9 mA a bump on average. At 1.25 times that power, where the drop limit of 21 mV a rail applies,
 it is 109.1 mA a rail and about 13.6 mA a bump. These figures are estimates, because 31.0 mW of
 them is SRAM power from the fakeram views (see Known limits). With the SRAMs at the 18.8 mW that
-their access rates give, the block would draw about 48.9 mW. The worst drop is 4.89 mV a rail and
-9.42 mV at a clock cell with both rails added; the figures and the worst instances are in IR drop
+their access rates give, the block would draw about 49.0 mW. The worst drop is 4.80 mV a rail and
+8.64 mV at a clock cell with both rails added; the figures and the worst instances are in IR drop
 results.
 
 Test
 ----
 
 Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both resets held high. The
-16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 316 or 317 flops each, 5,067 in all.
+16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 316 or 317 flops each, 5,069 in all.
 ``nhr_scan_chains.txt`` lists each chain's ports, length and flops in order from ``scan_in``. It is
 traced from the final database, through the port and hold buffers on the links, and checked
 against the order that placement stitched. The library's scan flop has only an inverted output,
-so each flop inverts the data that it passes on. No link between flops inverts in run 15, and the
+so each flop inverts the data that it passes on. No link between flops inverts in run 20, and the
 file marks any that would.
 
 Stuck-at patterns
@@ -217,33 +219,33 @@ are open through their test pin, and the bypassed reset synchronizers put ``rst_
 ``make atpg`` writes ``nhr_stuck_at.stil`` (IEEE 1450: signals, the chains with the inversion of
 each link, the timing, the load, unload and capture procedures, and the expected values with X
 where a value is not to be compared) and ``nhr_stuck_at_faults.txt`` (each fault's class) into
-the release's views folder, and a summary into the run records. On release 1.1's netlist
-(runs 16 and 17) the set is the chain test and 1,052 patterns, 708 with one capture cycle and 344 with
-four, 336,203 tester cycles or 3.4 ms at 100 MHz. The patterns replay without a mismatch on
+the release's views folder, and a summary into the run records. On release 1.3's netlist
+(run 20) the set is the chain test and 1,297 patterns, 691 with one capture cycle and 606 with
+four, 414,899 tester cycles or 4.1 ms at 100 MHz. The patterns replay without a mismatch on
 the netlist, and 200 detected faults drawn from the fault list each show in the replay when
-forced into the netlist (runs 16 and 17).
+forced into the netlist (run 20).
 
 ==================================================  ===============  ===============
-Stuck-at coverage, release 1.1 netlist (run 17)     Test coverage    Fault coverage
+Stuck-at coverage, release 1.3 netlist (run 20)     Test coverage    Fault coverage
 ==================================================  ===============  ===============
-Block: every port driven and strobed                97.85%           96.67%
-Chip: no wrapper, only the test and scan ports      71.44%           70.58%
+Block: every port driven and strobed                98.26%           97.06%
+Chip: no wrapper, only the test and scan ports      71.80%           70.92%
 ==================================================  ===============  ===============
 
-The faults are single stuck-at faults on every pin of every logic cell, 189,424 in all (113,753
-after collapsing). The block figure misses the specification's 98%. The faults left are on the
-macros' read side (their outputs are unknown to the tester until a word has been written in the
-same pattern), on logic seen only at macro inputs, and on the macros' clock pins; a test-mode
-bypass around each macro and observation flops on its inputs would close most of them, and that
-DFT change would be a new layout. The chip figure needs a wrapper, or the chip's own chains around
+The faults are single stuck-at faults on every pin of every logic cell, 190,230 in all (113,854
+after collapsing). The block figure meets the specification's 98% by 0.26 points. The faults
+left are on the macros' read side (their outputs are unknown to the tester until a word has been
+written in the same pattern), on logic seen only at macro inputs, and on the macros' clock pins.
+A test-mode bypass around each macro and observation flops on its inputs would close most of
+them, and that DFT change would be a new layout. The chip figure needs a wrapper, or the chip's own chains around
 the block, to reach the block's.
 
 The chip must provide ``test_mode``, ``scan_en``, ``clk`` at 100 MHz for shift and for each
 capture pulse, and a path from the tester or its compression logic to the 16 ``scan_in`` and
 ``scan_out`` ports. For the block figure it must also drive the block's inputs and observe its
 outputs in capture, with both resets under the tester's control. ``signoff`` times the capture
-cycle as its own mode (``capture``, 10 ns): hold is +13.0 ps at FF, +17.5 ps at TT and +22.8 ps
-at SS, as in shift, and setup +1,552.7 ps at SS. The tables are undefined after a test, so
+cycle as its own mode (``capture``, 10 ns): hold is +12.2 ps at FF, +14.9 ps at TT and +14.8 ps
+at SS, as in shift, and setup +1,597.3 ps at SS. The tables are undefined after a test, so
 software reloads them as after memory BIST.
 
 Transition-delay (at-speed) patterns are not provided. The block has no on-chip clock controller
@@ -272,14 +274,14 @@ Known limits
 
 - The SRAMs have only typical timing views, so every corner uses them with a 10% derate. Paths
   through the SRAMs, in the models as in the netlist timing, are estimates.
-- The fakeram Liberty views charge about 2.85 mW to every instance whatever its access rate (3.06
-  and 3.23 mW for the tunnel banks). The block's power, the currents above and the drop are therefore
+- The fakeram Liberty views charge about 2.85 mW to every instance whatever its access rate (3.01
+  and 3.25 mW for the tunnel banks). The block's power, the currents above and the drop are therefore
   estimates, and high ones.
 - The GDS has empty SRAM cells, so the chip's DRC and LVS must treat them as black boxes by their
   LEF, as the block's sign-off does.
 - ``nhr.v`` has no supply ports. The supplies are the LEF's VDD and VSS pins.
 - The memory BIST run on the final netlist has no delays. The scan shift with the routed SDF
-  passes at FF and SS on release 1.1's database, but Icarus runs no timing checks, so it shows
+  passes at FF and SS on release 1.3's database, but Icarus runs no timing checks, so it shows
   races against zero hold and not the library's hold values (Scan shift and memory BIST on the
   final netlist, in the run records).
 - The block takes each bump pad to be at least 20 um square (Power).

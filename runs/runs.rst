@@ -26,6 +26,9 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 15     make signoff, 1.1       sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 16     1.2 test on run 15      sign-off    +23.6   0       +13.0   0         0      20,765       28,383
 17     make signoff, 1.2       sign-off    +23.6   0       +13.0   0         0      20,765       28,383
+18     make signoff, 1.3 try   sign-off    n/a     n/a     n/a     0         n/a    n/a          n/a
+19     make signoff, 1.3 try   sign-off    -0.7    -0.7    +4.7    0         0      20,730       27,896
+20     make signoff, 1.3       sign-off    +22.6   0       +12.2   0         0      20,782       28,612
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -47,9 +50,15 @@ both configurations equal to the recorded ones. Run 16 is the development run of
 test hand-off on run 15's ECO database: the ATPG, the replay and the sign-off configuration
 with the capture mode, each run by hand with the committed scripts. Run 17, the run of release
 1.2, is one ``make signoff`` from a clean checkout of ``0ba38b2`` (3 h 40 min on 8 threads). It
-rebuilt run 15's databases exactly and repeated run 16's patterns, coverage and replay.
+rebuilt run 15's databases exactly and repeated run 16's patterns, coverage and replay. Runs 18 to 20 lay out
+release 1.3, whose RTL mends memory BIST across resets, each by one ``make signoff`` from a clean
+checkout. Run 18 (``d8841f5``) failed sign-off crossings on a scan chain that ended in the
+register block, and its figures were lost with the machine that held its build. Run 19
+(``1595911``) failed sign-off setup by 0.7 ps and was stopped during the ECO, so its row gives the
+routed database before the ECO. Run 20 (``35fd67b``) is the run of release 1.3.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
 hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
-run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (runs 14 and 15, and the ECO's trials), test.rst (runs 16 and 17).
+run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (runs 14 and 15, and the ECO's trials), test.rst (runs 16 and 17), bist_fix.rst
+(runs 18 to 20).

@@ -19,8 +19,8 @@ test simulated against all the others, then reverse-order compaction. The second
 the chains once and gives four capture pulses, with the macros behaving as their models in
 ``tb/models`` (a read returns the word as it was before the pulse, an unwritten word reads X).
 It first justifies write-then-read setups for each bank, then runs SAT on the faults left under
-those setups (3,000 calls in all). The summary, ``runs/atpg_summary.txt``, is run 17's, and run
-16's differed from it only in its times::
+those setups (3,000 calls in all). Run 17's summary follows, and run 16's differed from it only
+in its times. ``runs/atpg_summary.txt`` holds the summary of the newest run of ``make atpg``::
 
     class  uncollapsed  collapsed  meaning
     DT          183123     109048  detected

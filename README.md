@@ -6,7 +6,7 @@ merges an MPLS label stack of up to 14 entries and returns the result under cred
 stages and commits entries through a 250 MHz register port; memory BIST and 16 scan chains are
 built in. The block is `nhr`, flat, in ASAP7 at 1.0 GHz.
 
-![Routed nhr after the hold ECO: macros, cell density and clock nets](runs/layout_run14.png)
+![Routed nhr after the hold ECO (run 20): macros, cell density and clock nets](runs/layout_run20.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (architecture, sizes, floorplan, power grid
 and clocks) and [doc/interface.rst](doc/interface.rst) (ports, registers and timing); the review
@@ -16,57 +16,50 @@ table is [doc/design_review.rst](doc/design_review.rst), the protocol models are
 
 ## Status
 
-Releases are named by commit. Release 1.0 is commit `a48bdec`; a tag `v1.0` was made on that
-commit in the working repository as a convenience only, and the landed repository carries no
-tags. Release 1.1 is a hold ECO on the routed 1.0 database (`eco/`, record in
-[runs/eco.rst](runs/eco.rst)). It adds 719 hold buffers in free sites and routes their
-nets, with every cell, pin and clock cell of 1.0 in place, and takes hold at FF from +4.5 ps to
-+13.0 ps in every mode.
+Releases are named by commit: 1.0 is `a48bdec`, 1.1 `445deb4`, 1.2 `0ba38b2` and 1.3 `8ef7c69`.
+The landed repository carries no tags. Release 1.3 is the current one. Its RTL mends memory BIST
+across resets (RTL freeze, below), so it is a new layout, built as before: the routed database,
+the hold ECO on it (`eco/`, [runs/eco.rst](runs/eco.rst)) and the stuck-at test hand-off
+(Release 1.2, below).
 
-Release 1.1 is commit `445deb4`. Run 15 built it by one `make signoff THREADS=8` from a clean
-checkout of that commit in 2 h 32 min: release 1.0 to GDS and its views, the ECO and its views,
-SIGNOFF PASS in both configurations (`signoff/nhr.toml` on the 1.0 database: 29 passed, record
-40 of 40; `signoff/nhr_eco.toml` on the ECO database: 30 passed, goals 10 of 10, frozen 7 of 7,
-record 40 of 40), and every own check passing on the ECO database (four-state reset, scan shift
-through the 16 chains, memory BIST on the netlist clean and with a stuck bit, SLVT share, clock
-tree, clock-cell drop, floorplan, views read back and compared with 1.0's). It rebuilt run 13's
-1.0 database and run 14's ECO exactly, so every figure equals the recorded one.
+Run 20 built release 1.3 by one `make signoff THREADS=8` from a clean checkout of `35fd67b` in 2
+h 26 min. Its checkout was brought to `8ef7c69`, which only renews the sign-off record for the
+two added exceptions, before its sign-off runs began ([runs/bist_fix.rst](runs/bist_fix.rst)).
+It gave SIGNOFF PASS in all three configurations: `signoff/nhr.toml` on the routed database (29
+passed, record 40 of 40), `signoff/nhr_eco.toml` on the ECO database (30 passed, goals 10 of 10,
+frozen 7 of 7, record 40 of 40) and `signoff/nhr_test.toml`, the ECO database with the `capture`
+mode (30 passed, goals 12 of 12, frozen 7 of 7, record 40 of 40). Every own check passed on the
+ECO database: four-state reset, scan shift through the 16 chains with and without routed delays,
+memory BIST on the netlist clean and with a stuck bit, SLVT share, clock tree, clock-cell drop,
+floorplan, views read back and compared with those before the ECO, the ATPG, the replay of its
+patterns and the forced faults. The table is run 20's. Figures that the ECO changed give the
+routed database's figure in brackets. The block's stuck-at coverage meets its 98% target on this
+netlist, which release 1.2's missed (Open items).
 
-Release 1.2 is commit `0ba38b2`: the 1.1 layout with the block's stuck-at test hand-off
-(below). Run 17 built it by one `make signoff THREADS=8` from a clean checkout of that commit in
-3 h 40 min. It did all that run 15 did, with the same results, and then passed `signoff/nhr_test.toml`
-(the 1.1 database with the `capture` mode added: SIGNOFF PASS, 30 passed, goals 12 of 12, frozen
-7 of 7, record 40 of 40), scan shift through the 16 chains with routed delays at FF and SS, the
-ATPG, the replay of its patterns on the netlist and the forced faults. `signoff run
-signoff/nhr_test.toml --release` on run 17's databases, from the same checkout, then gave
-SIGNOFF PASS (30 passed). The table is run 17's,
-whose figures equal run 15's. The figures that the ECO changed are marked, and the block's
-stuck-at coverage misses its 98% target.
-
-| Target | Specification | Measured (run 17) | Check |
+| Target | Specification | Measured (run 20) | Check |
 |---|---|---|---|
 | Throughput | at least 893 Mpps | 983.4 Mpps (workload), 983.3 Mpps (virus) | sign-off bench |
 | Latency | at most 22 cycles | 15 cycles | sign-off bench |
 | Bench, gate-level simulation | every run passes | 16 of 16 items on RTL (12 runs), 24 of 24 on the netlists | sign-off |
 | Mutants, coverage | 85% and 70% of mutants, 90% of lines and branches | 100% and 100%; 100% lines, 100% branches (one exclusion) | sign-off |
-| Setup at SS, 1.0 GHz | no negative slack in any mode (1.1: at least +18 ps) | +23.6 ps (func and BIST), +1,552.7 ps (shift at 100 MHz); changed by the ECO (1.0: +21.6 and +1,581.5 ps) | sign-off |
-| Hold at FF | no negative slack in any mode (1.1: at least +10 ps) | +13.0 ps (func, BIST and shift); +17.5 ps at TT; changed by the ECO (1.0: +4.5 ps) | sign-off |
-| Clock slew at TT | at most 60 ps at registers | 28.9 ps | sign-off |
-| Clock insertion delay | at most 350 ps, SRAM pins counted | 297.4 ps at SS, 245.2 at TT, 220.3 at FF | `make check-clock-tree` |
-| Clock skew | at most 80 ps, SRAM pins counted | 56.6 ps at SS, 52.3 at TT, 52.4 at FF | `make check-clock-tree` |
-| Static IR drop | 21 mV a rail at 1.25 times the virus power (2.4% at it) | 4.89 mV (0.70%) at 61.1 mW, worst rail; changed by the ECO (1.0: 4.85 mV at 60.8 mW) | sign-off |
-| Drop at clock buffers and gates | 14 mV at 1.25 times the virus power, both rails added | 9.42 mV (11.77 mV at 1.25 times); changed by the ECO (1.0: 9.36 mV) | `make check-clock-drop` |
-| SLVT share | at most 32% of cells | 14.5% (4,116 of 28,383 cells); changed by the ECO (1.0: 14.9%) | `make check-slvt` |
-| Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops; all shift on the ECO netlist | `make check-scan-shift` |
+| Setup at SS, 1.0 GHz | no negative slack in any mode (ECO: at least +18 ps) | +22.6 ps (func), +30.1 ps (BIST), +1,597.3 ps (shift at 100 MHz) [+22.6, +33.0, +1,597.2] | sign-off |
+| Hold at FF | no negative slack in any mode (ECO: at least +10 ps) | +12.2 ps (func, BIST and shift); +16.7 ps at TT [+5.0 at FF] | sign-off |
+| Clock slew at TT | at most 60 ps at registers | 30.3 ps | sign-off |
+| Clock insertion delay | at most 350 ps, SRAM pins counted | 301.1 ps at SS, 241.3 at TT, 215.9 at FF | `make check-clock-tree` |
+| Clock skew | at most 80 ps, SRAM pins counted | 61.3 ps at SS, 50.6 at TT, 50.3 at FF | `make check-clock-tree` |
+| Static IR drop | 21 mV a rail at 1.25 times the virus power (2.4% at it) | 4.80 mV (0.69%) at 61.1 mW, worst rail [4.77 mV at 60.9 mW] | sign-off |
+| Drop at clock buffers and gates | 14 mV at 1.25 times the virus power, both rails added | 8.64 mV (10.80 mV at 1.25 times) | `make check-clock-drop` |
+| SLVT share | at most 32% of cells | 13.8% (3,940 of 28,612 cells) | `make check-slvt` |
+| Scan chains | 16, lengths within 5% | 16 of 316 to 317 flops (5,069); all shift on the ECO netlist, also with routed delays at FF and SS | `make check-scan-shift`, `make check-scan-shift-sdf` |
 | Memory BIST | passes in simulation on the final netlist | done and pass on all ten macros; with bit 40 of transport bank 1 stuck at 1, fail on that macro alone at address 33; 7 lookups correct after the reload (Verilator, no delays) | `make check-bist-netlist` |
 | Reset | no control output unknown after reset | passes (Icarus, four states) | `make check-four-state` |
-| Outline, utilization | aspect 1.0 to 1.2, 50% at start; die 40,000 to 41,000 um2 | 1.2 (180.8 x 216.8 um core), 50.0% at start, 53.3% routed; die 40,933.8 um2 | sign-off, `make check-final-floorplan` |
+| Outline, utilization | aspect 1.0 to 1.2, 50% at start; die 40,000 to 41,000 um2 | 1.2 (180.8 x 216.8 um core), 50.0% at start, 53.4% routed; die 40,933.8 um2 | sign-off, `make check-final-floorplan` |
 | Signals on M1 to M7 | no signal above M7 | M2 to M7 | sign-off, floorplan check |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations (162,720 markers in the rules that stock blocks break), LVS pass | sign-off |
-| Cells | at most 62,000 | 22,762 synthesized, 23,445 placed, 28,383 routed; changed by the ECO (1.0: 27,664 routed) | sign-off, runs table |
-| Stuck-at test coverage | at least 98%, block figure (release 1.2) | 97.85%, missed by 0.15 points (fault coverage 96.67%); 71.44% with no wrapper | `make atpg`, `make atpg-replay`, `make atpg-faults` |
-| Capture timing (release 1.2) | setup and hold at SS, TT and FF | hold +13.0 ps at FF, +17.5 at TT, +22.8 at SS; setup +1,552.7 ps at SS | sign-off (1.2 configuration) |
-| Frozen from 1.0 | ports, pins, pin order, outline, clock tree, placement, logic | 0 changes in each; 719 cells added, none removed, resized or moved; 1,495 nets rerouted | sign-off (ECO configuration) |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations (163,574 markers in the rules that stock blocks break), LVS pass | sign-off |
+| Cells | at most 62,000 | 22,781 synthesized, 23,416 placed, 28,612 routed [27,886] | sign-off, runs table |
+| Stuck-at test coverage | at least 98%, block figure | 98.26% (fault coverage 97.06%); 71.80% with no wrapper; 84.34% with the macros as black boxes | `make atpg`, `make atpg-replay`, `make atpg-faults` |
+| Capture timing | setup and hold at SS, TT and FF | hold +12.2 ps at FF, +14.9 at TT, +14.8 at SS; setup +1,597.3 ps at SS | sign-off (test configuration) |
+| Frozen by the ECO | ports, pins, pin order, outline, clock tree, placement, logic | 0 changes in each; 726 cells added, none removed, resized or moved; 1,498 nets rerouted | sign-off (ECO configuration) |
 
 The power comes from the power virus (`+test=virus`). Paths through the SRAMs rest on their
 typical-only timing views with a 10% derate, and the SRAM power on the fakeram Liberty views,
@@ -76,12 +69,15 @@ listed in [runs/runs.rst](runs/runs.rst), with a record of each.
 
 ## Release 1.2
 
-Release 1.2 adds the block's production-test hand-off on the 1.1 netlist, with no layout change:
+Release 1.2 (commit `0ba38b2`) adds the block's production-test hand-off on the 1.1 netlist, with no layout change:
 the stuck-at test protocol (doc/interface.rst, Test mode), STIL patterns from the project's own
 ATPG (`atpg/`), their replay on the netlist with forced faults, and a `capture` mode in sign-off.
 `make signoff` writes the STIL file and the fault list into `build/nhr/eco/views`, beside 1.1's
 views. Run 16 developed each piece on run 15's ECO database, and run 17, the release run,
-repeated every figure ([runs/test.rst](runs/test.rst)):
+repeated every figure ([runs/test.rst](runs/test.rst)). Run 17 was one `make signoff THREADS=8`
+from a clean checkout of `0ba38b2` in 3 h 40 min. It rebuilt run 15's databases exactly, gave
+SIGNOFF PASS in all three configurations and passed every own check, and `signoff run
+signoff/nhr_test.toml --release` on its databases then gave SIGNOFF PASS.
 
 | Item | Run 17 |
 |---|---|
@@ -91,18 +87,23 @@ repeated every figure ([runs/test.rst](runs/test.rst)):
 | Replay on the netlist | 5,574,252 unload and output bits of 336,203 tester cycles match (Verilator, 29 min with the build); 200 of 200 drawn detected faults forced into the netlist each mismatch, 0 of 50 redundant faults do (over the first 100 patterns) |
 | Capture timing (10 ns) | hold +13.0 ps at FF, +17.5 at TT, +22.8 at SS; setup +1,552.7 ps at SS; SIGNOFF PASS of `signoff/nhr_test.toml` |
 
-The block coverage misses the 98% asked for by about 280 faults, on the macros' read side, on
-logic seen only at macro inputs and on the macros' clock pins. The DFT change that would close it
+Release 1.2's block coverage missed the 98% asked for by about 280 faults, on the macros' read
+side, on logic seen only at macro inputs and on the macros' clock pins. The DFT change that would close it
 is a test-mode bypass around each macro, with `rd_out` taken from the macro's own `wd_in`, and
 an XOR tree of each macro's inputs into a scan flop: 99.87% at most by the ATPG's bound.
 `make dft-estimate` prices it on run 15's ECO database at 2,115 cells (7.5% more), with the worst
 SRAM read path at SS going from +267.6 to +193.4 ps and the worst write path from +65.2 to
 +62.0 ps (estimates, since the macros have a typical-only view). It is an RTL change and a new
-layout, a release of its own, and stays open.
+layout, a release of its own. Release 1.3 meets the figure without it (Status).
 
 ## Release 1.1
 
-Release 1.1 hands chip integration the same kinds of views as 1.0, written by `make eco-views`
+Release 1.1 (commit `445deb4`) is a hold ECO on the routed 1.0 database. It adds 719 hold buffers
+in free sites and routes their nets, with every cell, pin and clock cell of 1.0 in place, and
+takes hold at FF from +4.5 ps to +13.0 ps in every mode. Run 15 built it by one `make signoff
+THREADS=8` from a clean checkout of that commit in 2 h 32 min, with SIGNOFF PASS in both
+configurations and every own check passing, and rebuilt run 13's 1.0 database and run 14's ECO
+exactly. It hands chip integration the same kinds of views as 1.0, written by `make eco-views`
 from the ECO database into `build/nhr/eco/views`. Against 1.0's (`make check-compare-views`,
 runs 14 and 15), the LEF, the pin order and the scan chain list are equal; the netlist has 719 more
 buffers and no other change; and the timing models differ only in values (every arc moves a little; the largest change is on `req_service[0]`, behind new hold buffers, with 34.7 ps more setup and 32.0 ps less hold required at SS). Hold
@@ -122,36 +123,37 @@ THREADS=8` from a clean checkout of `0ea67c2`, 2 h 53 min, SIGNOFF PASS (29 pass
 
 ## Open items
 
-- Scan shift with routed delays (`make check-scan-shift-sdf`) did not finish in release 1.1's
-  runs, because Icarus searched the 544,208 fill and tap cells of the routed netlist for every
-  SDF entry (annotation alone about 2.4 h), and every wire delay came out 1,000 times too long
-  (Icarus scaled INTERCONNECT values by the bench's 1 ns unit). With both fixed in the script, it
-  passes through all 16 chains at FF and SS on run 15's final and ECO databases, in 21 to 23
-  minutes a corner on one core, and a copy of the FF SDF with one clock leaf of chain 0 made
-  300 ps late fails chain 0 alone ([runs/netlist_sim.rst](runs/netlist_sim.rst)). Icarus runs no
-  timing checks, so it catches races against zero hold, not the library's hold values. Release
-  1.1's `make signoff` (run 15) did not include it; release 1.2's (run 17) ran it and passed at
-  FF and SS on the ECO database.
+- The block's stuck-at test coverage is 98.26% against the 98% asked for (run 20). The same
+  ATPG gave 97.85% on release 1.2's netlist, so the margin rests on the netlist and on the
+  ATPG's search, and a later layout can fall short again. The DFT change that would give a
+  margin is a new release (Release 1.2, below). The forced-fault cross-check replays the 50 redundant faults over the first 100 patterns only. The
+  ATPG calls some stuck scan enables detected by the chain test that the replay does not see on
+  a small case; that case stays in `make atpg-replay-cases` as a listed miss
+  ([runs/test.rst](runs/test.rst)).
+- Transition-delay (at-speed) patterns are not provided: the block has no on-chip clock
+  controller for a 1 GHz launch and capture.
+- Scan shift with routed delays (`make check-scan-shift-sdf`) runs in Icarus, which runs no
+  timing checks, so it catches races against zero hold, not the library's hold values
+  ([runs/netlist_sim.rst](runs/netlist_sim.rst)). The memory BIST netlist run has no delays.
 - The bump pad is taken as 20 um square, so that three straps of its net lie under each bump;
   the chip must provide at least that (doc/integration.rst).
 - The SRAM power entries cannot go below zero, and the fakeram views carry their own clock pin
   power, so sign-off charges the macros 12.2 mW above the specification's access power; the drop
   figures are high by that much current.
-- The memory BIST netlist run has no delays.
-
-- Release 1.2's stuck-at test coverage is 97.85% against 98% (runs 16 and 17). The DFT change
-  that would close it is a new release (above). The forced-fault cross-check replays the 50
-  redundant faults over the first 100 patterns only. The ATPG calls some stuck scan enables
-  detected by the chain test that the replay does not see on a small case; that case stays in
-  `make atpg-replay-cases` as a listed miss ([runs/test.rst](runs/test.rst)).
-- Transition-delay (at-speed) patterns are not provided: the block has no on-chip clock
-  controller for a 1 GHz launch and capture.
 
 ## RTL freeze
 
 The RTL and testbench are frozen at commit `0c7c1e0`. The routed runs called for no RTL change:
 the one setup miss (the BIST select into the SRAM input muxes, -7.5 ps in run 8) was fixed in
 the flow by letting repair size the scan flop that drives it.
+
+Two RTL changes came after the freeze, both for release 1.3 and both from failing bench runs
+([runs/bist_fix.rst](runs/bist_fix.rst)):
+
+| Commit | Change | Reason |
+|---|---|---|
+| `f989cca` | The core's BIST lookup hold crosses to the register port by a synchronizer of its own and sets `STATUS` bits 1 and 3 and the busy check that refuses a start; the BIST results have no reset and change only at a start | `register_reset` and `bist_fail` failed on the 1.2 RTL (a start accepted after a register-port reset during BIST, and a failing run read as a pass after a core reset) |
+| `d8841f5` | The new crossing is bounded to one core cycle (constraints only) | review row R19: under the 4 ns bound of the other acknowledges a second start could still be accepted |
 
 ## Building
 
@@ -168,8 +170,8 @@ also needs Debian's `rumur`, and the ATPG Debian's `libcadical-dev` and `zlib1g-
 | `make check-views` | the views read back in fresh openroad and sta sessions, as the chip team would |
 | `make eco`, `make eco-views` | release 1.1: the hold ECO on the 1.0 database, its GDS and views under `build/nhr/eco` |
 | `make hold-paths`, `make check-compare-views` | the worst hold endpoints of each mode on 1.0 and 1.1, and 1.1's views compared with 1.0's |
-| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database, then the 1.2 sign-off configuration, the shift with routed delays, the ATPG, the replay and the forced faults (3 h 40 min on 8 threads, run 17) |
-| `make atpg` | release 1.2: stuck-at patterns (STIL) and the fault list into `build/nhr/eco/views`, the summary into `runs/atpg_summary.txt` (27 to 47 min, one thread) |
+| `make signoff` | 1.0 to GDS and its views, then the ECO and its views beside the 1.0 sign-off run, the whole `signoff run` of both configurations, and the own checks, the IR results and the picture on the ECO database, then the 1.2 sign-off configuration; the shift with routed delays, and the ATPG with the replay and the forced faults, run beside the rest (2 h 26 min on 8 threads, run 20) |
+| `make atpg` | release 1.2: stuck-at patterns (STIL) and the fault list into `build/nhr/eco/views`, the summary into `runs/atpg_summary.txt` (20 to 47 min, one thread) |
 | `make atpg-replay`, `make atpg-faults` | the patterns replayed on the ECO netlist in Verilator, and 200 drawn detected and 50 redundant faults forced into it |
 | `make dft-estimate` | the DFT change that the ATPG summary proposes for the macros, priced at SS on the ECO database into `runs/dft_estimate.txt` (2 minutes) |
 | `make atpg-tests`, `make atpg-replay-cases` | the ATPG's known-answer cases and the replay's small case with its bad inputs (both in `make ci`) |
