@@ -158,6 +158,12 @@ patterns (691 single-capture, 606 four-pulse) against 1,052. Nothing in the ATPG
 gain comes from the new netlist and the search it allows, and is small enough that a later
 layout could lose it.
 
+After the run, ``signoff run signoff/nhr_test.toml --release -j 6`` on run 20's databases, from
+the run's checkout and with its own output folder, applied the release bars::
+
+    PASS  record       40 of 40 items passed, 0 s
+    SIGNOFF PASS nhr_test: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.2 (run 17) against release 1.3 (run 20), on the ECO database where not said otherwise:
 
 ==========================================  ====================  ====================

@@ -34,7 +34,8 @@ memory BIST on the netlist clean and with a stuck bit, SLVT share, clock tree, c
 floorplan, views read back and compared with those before the ECO, the ATPG, the replay of its
 patterns and the forced faults. The table is run 20's. Figures that the ECO changed give the
 routed database's figure in brackets. The block's stuck-at coverage meets its 98% target on this
-netlist, which release 1.2's missed (Open items).
+netlist, which release 1.2's missed (Open items). `signoff run signoff/nhr_test.toml --release` on run 20's databases, from a
+checkout of `8ef7c69` with its own output folder, then gave SIGNOFF PASS (30 passed).
 
 | Target | Specification | Measured (run 20) | Check |
 |---|---|---|---|
