@@ -257,6 +257,8 @@ words are written raw, without check bits. A run takes about 41,000 core cycles.
 
 When it ends, ``BIST_STATUS`` shows done and pass (no failing macro) or the failing macros, and
 ``BIST_FAIL`` the first mismatch found, the lowest macro number first if several fail at once.
+A start clears ``BIST_FAIL``, which reads zero during the run and after a passing one, whatever an
+earlier run found.
 Macros are numbered 0 and 1 for service banks 0 and 1, 2 and 3 for the tunnel banks, 4 to 7 for
 the transport banks and 8 and 9 for the adjacency banks.
 

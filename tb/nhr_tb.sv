@@ -2104,7 +2104,7 @@ module nhr_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // bist_fail: stuck bits in two macros
+  // bist_fail: stuck bits in two macros, a clean run after them, core resets at the end of a run
 
   task automatic test_bist_fail();
     logic [31:0] status;
@@ -2137,7 +2137,29 @@ module nhr_tb;
     release_lookups();
     core_cycles(300);
     stop_stream();
+    clean_run_after_fail();
     core_reset_after_bist();
+  endtask
+
+  // A clean run after the failing one. Its start clears BIST_FAIL, which must read zero during the run and
+  // after it, so no part of the earlier first failure (transport bank 3, address 10) is left.
+  task automatic clean_run_after_fail();
+    logic [31:0] status;
+    watchdog_ns = $realtime + 60000;
+    clear_faults();
+    start_bist();
+    registers.expect_value(REG_BIST_FAIL, 32'h0);
+    wait_bist_done(status);
+    if (status != 32'((1 << BIST_DONE) | (1 << BIST_PASS)))
+      fail($sformatf("BIST_STATUS %08h for a clean run after a failing one", status));
+    registers.expect_value(REG_BIST_FAIL, 32'h0);
+    model.bist_finished();
+    check_macro_contents();
+    reload_chains();
+    release_lookups();
+    start_stream();
+    core_cycles(300);
+    stop_stream();
   endtask
 
   // A core reset from 0 to 20 ns after the core raises its acknowledge at the end of a failing run, in steps
