@@ -61,6 +61,25 @@ With both fixes the 12 bench runs pass in about 15 s (``bist_fail`` grew from 0.
 coverage (100% of lines and branches) and mutants (30 of 30, 20 of 20 in control logic) stay
 as they were.
 
+Clean run after a failing one
+-----------------------------
+
+``bist_fail`` clears its stuck bits after the first failing run (transport bank 3, address 10),
+runs BIST again and reads ``BIST_FAIL`` during that run and after it, then reloads and releases
+the tables. It is the only run in which a passing BIST follows a failing one, so it is what shows
+that a start clears the core's first failing address (``bist_pass`` starts from the simulator's
+zero). With that clear taken out of ``nhr_bist``, the run fails::
+
+    ERROR 83471.3 ns: register 1a reads 0000000a, expected 00000000 (mask ffffffff)
+
+On the RTL as it stands the 12 runs pass (``bist_fail`` in 4.9 s), and a local CI run on a clean
+clone of commit ``6c1d283`` passed coverage (740 of 740 lines, 288 of 288 branches) and mutants
+(30 of 30, 20 of 20 in control logic). Run 21 rebuilt the ECO database from a clean checkout of
+that commit with ``make eco THREADS=8``, and sign-off's gate-level bench (``signoff run
+signoff/nhr_eco.toml --only gatesim``) passed all 24 runs, the 12 on the synthesized netlist and
+the 12 on the ECO netlist, each from three random starts and from all ones. No other sign-off
+group was run on run 21.
+
 Run 18
 ------
 

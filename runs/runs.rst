@@ -29,6 +29,7 @@ Run    What                    Stage       WNS ps  TNS ps  Hold    Overflow  DRC
 18     make signoff, 1.3 try   sign-off    n/a     n/a     n/a     0         n/a    n/a          n/a
 19     make signoff, 1.3 try   sign-off    -0.7    -0.7    +4.7    0         0      20,730       27,896
 20     make signoff, 1.3       sign-off    +22.6   0       +12.2   0         0      20,782       28,612
+21     make eco, bench check   ECO         +22.6   0       +10.5   n/a       n/a    n/a          n/a
 =====  ======================  ==========  ======  ======  ======  ========  =====  ===========  =======
 
 Area is standard cells plus macros as ``report_design_area`` gives it, or as sign-off gives it
@@ -55,10 +56,14 @@ release 1.3, whose RTL mends memory BIST across resets, each by one ``make signo
 checkout. Run 18 (``d8841f5``) failed sign-off crossings on a scan chain that ended in the
 register block, and its figures were lost with the machine that held its build. Run 19
 (``1595911``) failed sign-off setup by 0.7 ps and was stopped during the ECO, so its row gives the
-routed database before the ECO. Run 20 (``35fd67b``) is the run of release 1.3.
+routed database before the ECO. Run 20 (``35fd67b``) is the run of release 1.3. Run 21 is
+``make eco THREADS=8`` from a clean checkout of ``6c1d283``, built to run sign-off's gate-level
+bench on an ECO netlist after ``bist_fail`` gained a clean run (bist_fix.rst). Its figures are
+the ECO's own timer after its last round (hold worst over the three modes at FF, 10.5 ps in
+shift), since no sign-off timing was run on it.
 
 Records: synthesis.rst (runs 1 and 2), placement.rst (runs 3 to 5), clock_tree.rst (run 6 and
 the trees tried before it), routing.rst (runs 7 to 9, with the sign-off runs), views.rst (the
 hand-off views of run 9 and how they read back), netlist_sim.rst (scan shift and memory BIST on
 run 9's final netlist), closure.rst (runs 10 to 13, with the hold touch-up trial), eco.rst (runs 14 and 15, and the ECO's trials), test.rst (runs 16 and 17), bist_fix.rst
-(runs 18 to 20).
+(runs 18 to 21).
